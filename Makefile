@@ -25,14 +25,25 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 .PHONY: sources flow flow-paths flow-synth flow-floorplan flow-ir flow-place flow-gpl flow-image flow-check flow-check-test flow-ci flow-clean
-flow: flow-place flow-ir flow-image flow-paths flow-check flow/power_sources.toml
+.PHONY: flow-cts flow-grt flow-route flow-final flow-scan flow-scan-test
+flow: flow-final flow-ir flow-image flow-paths flow-check flow-scan flow/power_sources.toml
 
 # SOURCES
 # The flow reads copies of the sources under build/src, each rewritten only
 # when its content differs, so a stage is redone when its inputs' content
-# changes and never for a new date alone.
+# changes and never for a new date alone. The flow tracks the RTL but not
+# our settings and hook scripts, so a change to one of those removes the
+# database of the first stage that reads it, and the flow redoes that stage
+# and every later one.
 SRC_COPY := build/src
-SRC_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk flow/pin_order.cfg
+SRC_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.mk) $(wildcard flow/*.tcl) flow/pin_order.cfg
+
+STAGE_2_1_floorplan.odb     := config.mk pin_order.cfg setup.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl bumps.tcl
+STAGE_3_3_place_gp.odb      := global_place.tcl
+STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl
+STAGE_3_5_place_dp.odb      := place.tcl
+STAGE_4_1_cts.odb           := route.mk cts.tcl
+STAGES := $(patsubst STAGE_%,%,$(filter STAGE_%,$(.VARIABLES)))
 
 sources: flow/pin_order.cfg
 	@mkdir -p $(SRC_COPY)/rtl $(SRC_COPY)/constraints $(SRC_COPY)/flow
@@ -42,16 +53,16 @@ sources: flow/pin_order.cfg
 	@for file in $(SRC_COPY)/rtl/*.sv; do \
 		[ -e rtl/$$(basename $$file) ] || rm -f $$file; \
 	done
+	@$(foreach stage,$(STAGES),for file in $(STAGE_$(stage)); do \
+		if [ -e $(FLOW_RESULTS)/$(stage) ] && [ $(SRC_COPY)/flow/$$file -nt $(FLOW_RESULTS)/$(stage) ]; then \
+			echo "flow/$$file changed, so $(stage) is redone"; rm -f $(FLOW_RESULTS)/$(stage); \
+		fi; \
+	done;)
 
 flow-synth: sources
 	$(ORFS) synth
 
-# The flow tracks its scripts but not our settings or the pin order, so a
-# change to either restarts it from the floorplan.
 flow-floorplan: sources
-	for file in $(SRC_COPY)/flow/config.mk $(SRC_COPY)/flow/pin_order.cfg; do \
-		if [ $$file -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi; \
-	done
 	$(ORFS) floorplan
 
 flow-ir: flow-floorplan
@@ -63,6 +74,60 @@ flow-gpl: flow-floorplan
 flow-place: flow-floorplan
 	$(ORFS) place
 
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: flow-cts
+	$(ORFS) route
+
+flow-final: flow-route
+	$(ORFS) finish
+
+# The scan chains are traced on the final database, which gives the chain
+# description for hand-off.
+HANDOFF  := build/handoff
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+flow-scan: flow-final
+	mkdir -p $(HANDOFF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=6_scan_chains \
+		CHECK_ODB=$(SCAN_ODB) SCAN_DESCRIPTION=$(CURDIR)/$(HANDOFF)/tmon_scan_chains.txt
+
+# The chain check must fail on a database in which chain 0 ends three
+# flops early and a lockup latch is bypassed.
+SCAN_BAD_ODB := $(FLOW_RESULTS)/scan_chains_bad.odb
+flow-scan-test: flow-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_chains_bad.tcl RUN_LOG_NAME_STEM=3_8_scan_bad \
+		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(SCAN_BAD_ODB)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=3_9_scan_chains_bad \
+		CHECK_ODB=$(SCAN_BAD_ODB) SCAN_DESCRIPTION=$(FLOW_RESULTS)/scan_chains_bad.txt
+	grep -q "^FAIL: 16 chains of .* differ by one flop at most" $(FLOW_LOGS)/3_9_scan_chains_bad.log
+	grep -q "^FAIL: chain 0 .*" $(FLOW_LOGS)/3_9_scan_chains_bad.log
+	grep -q "^FAIL: chain .* without a lockup latch" $(FLOW_LOGS)/3_9_scan_chains_bad.log
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics, constraints by mode, pin order, scan chain
+# description and TAP instruction list (the interface document's TAP
+# section), with a timing view for each corner and the LEF abstract.
+.PHONY: handoff
+handoff: flow-final flow-scan
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tmon.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tmon.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tmon.spef
+	for mode in func shift capture bist; do cp constraints/tmon_$$mode.sdc $(HANDOFF)/; done
+	cp flow/pin_order.cfg $(HANDOFF)/tmon_pin_order.cfg
+	awk '/^TAP$$/ { keep = 1 } /^Requests that meet$$/ { keep = 0 } keep' doc/interface.rst > $(HANDOFF)/tmon_tap_instructions.rst
+	grep -q "MBIST_STATUS" $(HANDOFF)/tmon_tap_instructions.rst
+	sed '/set_driving_cell/d' constraints/tmon_func.sdc > $(HANDOFF)/tmon_abstract.sdc
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner \
+			ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/tmon_abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
+	done
+	rm $(HANDOFF)/tmon_abstract.sdc
+
 flow-image: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
 	convert $(FLOW_REPORTS)/3_place.png -resize 800x -colors 64 runs/tmon_placed.png
@@ -70,9 +135,13 @@ flow-image: flow-place
 flow-paths: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_8_paths
 
-flow-check: flow-place
+# The placed design is held to the utilization band of the flow settings,
+# and the final one to 52% within two points.
+flow-check: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan \
 		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(FLOW_RESULTS)/6_final.odb UTILIZATION_TOLERANCE=2
 
 # CI
 # Synthesis through global placement in its own variant, held to the
@@ -95,9 +164,12 @@ flow-ci: sources
 		CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
 	$(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_ci_check_floorplan \
 		CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb
+	$(CI_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=3_ci_scan_chains \
+		CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb SCAN_DESCRIPTION=$(CI_RESULTS)/tmon_scan_chains.txt
 
-# The floorplan check must fail on a database with two north pins swapped
-# and an SRAM moved out of its column.
+# The floorplan check must fail on a database with two north pins swapped,
+# an SRAM moved out of its column and a third of the cells made SLVT, and
+# on the placed design held to 75% utilization.
 FLOW_BAD_ODB := $(FLOW_RESULTS)/check_floorplan_bad.odb
 flow-check-test: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/check_floorplan_bad.tcl RUN_LOG_NAME_STEM=3_8_make_bad \
@@ -106,6 +178,10 @@ flow-check-test: flow-place
 		CHECK_ODB=$(FLOW_BAD_ODB)
 	grep -q "^FAIL: north pins west to east" $(FLOW_LOGS)/3_9_check_floorplan_bad.log
 	grep -q "^FAIL: .*wr_wheel.* lies in the column of port 0" $(FLOW_LOGS)/3_9_check_floorplan_bad.log
+	grep -q "^FAIL: SLVT .* (28% at most)" $(FLOW_LOGS)/3_9_check_floorplan_bad.log
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan_dense \
+		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb TARGET_UTILIZATION=75
+	grep -q "^FAIL: utilization .* (75 +- 10)" $(FLOW_LOGS)/3_9_check_floorplan_dense.log
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/tmon/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/tmon/$(FLOW_VARIANT) \
@@ -137,7 +213,7 @@ ci:
 	$(MAKE) ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
 
 ci-layout: flow-ci
 
@@ -145,3 +221,23 @@ ci-layout: flow-ci
 # sessions (four modes at two corners) took 15 minutes on four.
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early
+
+# FULL SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, the sign-off
+# command in every mode, IR in BIST mode with the BIST run as the second
+# workload, and the project's own checks (chains, floorplan, utilization
+# and SLVT share in the flow; four-state reset simulation; scan shift
+# through every chain of the routed netlist). Every step runs, and make
+# fails at the end if any step failed.
+.PHONY: signoff signoff-run signoff-bist-ir
+signoff:
+	$(MAKE) flow handoff
+	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tmon
+
+signoff-bist-ir:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
+
+-include mk/xcheck.mk

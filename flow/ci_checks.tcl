@@ -1,14 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-set failures 0
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source $::env(TMON_ROOT)/scripts/verdict.tcl
 
 # DATABASE AND CONSTRAINTS
 # The SDC is read from its source, so that a command matching nothing shows

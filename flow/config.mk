@@ -86,9 +86,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(TMON_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL         = $(TMON_FLOW)/resize.tcl
+
+# SCAN
+# flow/resize.tcl stitches the chains after global placement.
+export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL  = $(TMON_FLOW)/place.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(TMON_FLOW)/route.mk

@@ -1,6 +1,9 @@
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Clock wires are routed on M5 and above, not at the platform's average.
+set_wire_rc -clock -layer M5
+
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

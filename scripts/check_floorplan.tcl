@@ -1,13 +1,4 @@
-set failures 0
-proc verdict { ok message } {
-  global failures
-  if { $ok } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr failures
-  }
-}
+source $::env(TMON_ROOT)/scripts/verdict.tcl
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -27,6 +18,8 @@ verdict [expr {abs($ratio - 3.0) <= 0.01}] [format "core %s x %s um, aspect rati
   [um [$core dx]] [um [$core dy]] $ratio]
 
 set cell_area 0.0
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -34,12 +27,23 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if { $type eq "CORE" } {
+    incr cells
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt_cells
+    }
+  }
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
 set target $::env(TARGET_UTILIZATION)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 verdict [expr {abs($utilization - $target) <= $tolerance}] \
   [format "utilization %.1f%% (%s +- %s)" $utilization $target $tolerance]
+
+# SLVT
+# At most 28% of the cells, for the standby budget.
+set slvt_pct [expr {100.0 * $slvt_cells / max($cells, 1)}]
+verdict [expr {$cells > 0 && $slvt_pct <= 28.0}] [format "SLVT %d of %d cells, %.1f%% (28%% at most)" $slvt_cells $cells $slvt_pct]
 
 # ROUTING LAYERS
 # The top signal layer must be the locked one.
@@ -194,39 +198,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $misplaced] == 0}] "other pins on the south edge on M2 to M7 [lrange $misplaced 0 4]"
-
-# SCAN CHAINS
-# Judged once the flow stitches them (SCAN_CHAINS set in the flow settings).
-set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 0}]
-if { $chains == 0 } {
-  puts "note: scan chains are not stitched yet, so their balance is not judged"
-} else {
-  set lengths {}
-  for { set chain 0 } { $chain < $chains } { incr chain } {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set seen {}
-    while { $net ne "NULL" && ![dict exists $seen [$net getName]] } {
-      dict set seen [$net getName] 1
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if { $pin eq "SI" } {
-          incr length
-          set next [[[$iterm getInst] findITerm QN] getNet]
-        } elseif { $pin eq "D" && [string match DLL* $master] } {
-          set next [[[$iterm getInst] findITerm Q] getNet]
-        }
-      }
-      set net $next
-    }
-    lappend lengths $length
-  }
-  set sorted [lsort -integer $lengths]
-  verdict [expr {[lindex $sorted end] - [lindex $sorted 0] <= 1 && [lindex $sorted 0] > 0}] \
-    "$chains scan chains of $sorted flops differ by one flop at most"
-}
 
 if { $failures > 0 } {
   utl::error FLW 950 "Floorplan check: $failures failures."

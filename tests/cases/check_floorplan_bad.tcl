@@ -27,4 +27,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A THIRD OF THE CELLS TO SLVT
+set count 0
+foreach inst [$block getInsts] {
+  if { [incr count] % 3 == 0 && [regexp {^(.*_ASAP7_75t_)[LR]$} [[$inst getMaster] getName] -> stem] } {
+    set master [[ord::get_db] findMaster ${stem}SL]
+    if { $master ne "NULL" } {
+      $inst swapMaster $master
+    }
+  }
+}
+
 write_db $::env(BAD_ODB)
