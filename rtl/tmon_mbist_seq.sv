@@ -92,37 +92,41 @@ module tmon_mbist_seq
   // previous one, and 15 reads the zeros. Neighbouring checkerboard words are
   // inverses of each other, so the read-behind element uses solid data to keep
   // the written word different from the one being read.
-  localparam logic [6:0] ELEMENTS [16] = '{
-    {KIND_WRITE,       1'b0, 1'b1, 1'b0, MASK_ALL},       // up w0
-    {KIND_READ_WRITE,  1'b0, 1'b1, 1'b0, MASK_ALL},       // up r0 w1
-    {KIND_READ_WRITE,  1'b0, 1'b1, 1'b1, MASK_ALL},       // up r1 w0
-    {KIND_READ_WRITE,  1'b1, 1'b1, 1'b0, MASK_ALL},       // down r0 w1
-    {KIND_READ_WRITE,  1'b1, 1'b1, 1'b1, MASK_ALL},       // down r1 w0
-    {KIND_READ,        1'b0, 1'b1, 1'b0, MASK_ALL},       // up r0
-    {KIND_WRITE,       1'b0, 1'b0, 1'b0, MASK_ALL},
-    {KIND_READ_WRITE,  1'b0, 1'b0, 1'b0, MASK_ALL},
-    {KIND_READ_WRITE,  1'b0, 1'b0, 1'b1, MASK_ALL},
-    {KIND_READ_WRITE,  1'b1, 1'b0, 1'b0, MASK_ALL},
-    {KIND_READ_WRITE,  1'b1, 1'b0, 1'b1, MASK_ALL},
-    {KIND_READ,        1'b0, 1'b0, 1'b0, MASK_ALL},
-    {KIND_WRITE,       1'b0, 1'b0, 1'b1, MASK_CHECKER},   // up masked w1
-    {KIND_READ_WRITE,  1'b0, 1'b1, 1'b0, MASK_INVERSE},   // up r0, masked w1
-    {KIND_READ_BEHIND, 1'b0, 1'b0, 1'b1, MASK_ALL},       // up r1 while writing 0 behind
-    {KIND_READ,        1'b0, 1'b0, 1'b0, MASK_ALL}        // up r0
-  };
+  function automatic logic [6:0] element_entry(input logic [3:0] number);
+    case (number)
+      4'd0:    element_entry = {KIND_WRITE,       1'b0, 1'b1, 1'b0, MASK_ALL};        // up w0
+      4'd1:    element_entry = {KIND_READ_WRITE,  1'b0, 1'b1, 1'b0, MASK_ALL};        // up r0 w1
+      4'd2:    element_entry = {KIND_READ_WRITE,  1'b0, 1'b1, 1'b1, MASK_ALL};        // up r1 w0
+      4'd3:    element_entry = {KIND_READ_WRITE,  1'b1, 1'b1, 1'b0, MASK_ALL};        // down r0 w1
+      4'd4:    element_entry = {KIND_READ_WRITE,  1'b1, 1'b1, 1'b1, MASK_ALL};        // down r1 w0
+      4'd5:    element_entry = {KIND_READ,        1'b0, 1'b1, 1'b0, MASK_ALL};        // up r0
+      4'd6:    element_entry = {KIND_WRITE,       1'b0, 1'b0, 1'b0, MASK_ALL};
+      4'd7:    element_entry = {KIND_READ_WRITE,  1'b0, 1'b0, 1'b0, MASK_ALL};
+      4'd8:    element_entry = {KIND_READ_WRITE,  1'b0, 1'b0, 1'b1, MASK_ALL};
+      4'd9:    element_entry = {KIND_READ_WRITE,  1'b1, 1'b0, 1'b0, MASK_ALL};
+      4'd10:   element_entry = {KIND_READ_WRITE,  1'b1, 1'b0, 1'b1, MASK_ALL};
+      4'd11:   element_entry = {KIND_READ,        1'b0, 1'b0, 1'b0, MASK_ALL};
+      4'd12:   element_entry = {KIND_WRITE,       1'b0, 1'b0, 1'b1, MASK_CHECKER};    // up masked w1
+      4'd13:   element_entry = {KIND_READ_WRITE,  1'b0, 1'b1, 1'b0, MASK_INVERSE};    // up r0, masked w1
+      4'd14:   element_entry = {KIND_READ_BEHIND, 1'b0, 1'b0, 1'b1, MASK_ALL};        // up r1 while writing 0 behind
+      default: element_entry = {KIND_READ,        1'b0, 1'b0, 1'b0, MASK_ALL};        // up r0
+    endcase
+  endfunction
 
   logic [3:0]    element;
+  logic [6:0]    entry;
   element_kind_t kind;
   logic          down;
   logic          checkerboard;
   logic          invert;
   logic [1:0]    mask;
 
-  assign kind         = element_kind_t'(ELEMENTS[element][6:5]);
-  assign down         = ELEMENTS[element][4];
-  assign checkerboard = ELEMENTS[element][3];
-  assign invert       = ELEMENTS[element][2];
-  assign mask         = ELEMENTS[element][1:0];
+  assign entry        = element_entry(element);
+  assign kind         = element_kind_t'(entry[6:5]);
+  assign down         = entry[4];
+  assign checkerboard = entry[3];
+  assign invert       = entry[2];
+  assign mask         = entry[1:0];
 
   // STEP OF THE CURRENT POSITION
   logic [5:0]                 index;      // addresses done in the element

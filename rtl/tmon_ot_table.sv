@@ -272,16 +272,27 @@ module tmon_ot_table #(
         slot_stale[s] <= 1'b0;
       end else begin
         // chain update, pop at the head merged with append at the tail
-        automatic logic new_head = alloc[s] & (~slot_live[s] | (pop[s] & slot_one[s]));
-        automatic logic shift = pop[s] & ~slot_one[s];
-        automatic logic second_alloc = alloc[s] & ((~pop[s] & slot_one[s]) | (pop[s] & slot_two[s]));
-        automatic logic second_follow = pop[s] & slot_deep[s];
-        automatic logic third_alloc = alloc[s] & ((~pop[s] & slot_two[s]) | (pop[s] & slot_three[s]));
-        automatic logic third_follow = pop[s] & slot_deeper[s];
-        automatic logic fourth_alloc = alloc[s] & ((~pop[s] & slot_three[s]) | (pop[s] & slot_four[s]));
-        automatic logic fourth_follow = pop[s] & slot_deepest[s];
-        automatic logic [5:0] fourth = slot_stale[s] ? refill : slot_fourth[s];
-        automatic logic [7:0] second_len = slot_len_wait[s] ? sram_len : slot_next_len[s];
+        logic new_head;
+        logic shift;
+        logic second_alloc;
+        logic second_follow;
+        logic third_alloc;
+        logic third_follow;
+        logic fourth_alloc;
+        logic fourth_follow;
+        logic [5:0] fourth;
+        logic [7:0] second_len;
+
+        new_head = alloc[s] & (~slot_live[s] | (pop[s] & slot_one[s]));
+        shift = pop[s] & ~slot_one[s];
+        second_alloc = alloc[s] & ((~pop[s] & slot_one[s]) | (pop[s] & slot_two[s]));
+        second_follow = pop[s] & slot_deep[s];
+        third_alloc = alloc[s] & ((~pop[s] & slot_two[s]) | (pop[s] & slot_three[s]));
+        third_follow = pop[s] & slot_deeper[s];
+        fourth_alloc = alloc[s] & ((~pop[s] & slot_three[s]) | (pop[s] & slot_four[s]));
+        fourth_follow = pop[s] & slot_deepest[s];
+        fourth = slot_stale[s] ? refill : slot_fourth[s];
+        second_len = slot_len_wait[s] ? sram_len : slot_next_len[s];
 
         slot_live[s] <= alloc[s] | (slot_live[s] & ~(pop[s] & slot_one[s]));
         slot_count[s] <= slot_count[s] + 7'(alloc[s]) - 7'(pop[s]);
@@ -594,9 +605,13 @@ module tmon_ot_table #(
         next_wait <= 1'b0;
       end else begin
         // AW order, a burst ends on the beat that moves with wlast
-        automatic logic new_front = take_go & ((aw_count == 7'd0) | (w_end & aw_one));
-        automatic logic shift = w_end & ~aw_one;
-        automatic logic second_alloc = take_go & ((~w_end & aw_one) | (w_end & aw_two));
+        logic new_front;
+        logic shift;
+        logic second_alloc;
+
+        new_front = take_go & ((aw_count == 7'd0) | (w_end & aw_one));
+        shift = w_end & ~aw_one;
+        second_alloc = take_go & ((~w_end & aw_one) | (w_end & aw_two));
 
         if (take_go) begin
           aw_fifo[aw_write] <= free_head;

@@ -410,7 +410,7 @@ module tmon_port
     .rst_n    (rst_n),
     .in_valid (cut[4] ? err_r_valid : m_axi_rvalid),
     .in_ready (r_in_ready),
-    .in_data  (cut[5] ? {err_r_id, 64'd0, RESP_SLVERR, err_r_last} : m_r),
+    .in_data  (cut[5] ? {err_r_id, 64'd0, tmon_pkg::RESP_SLVERR, err_r_last} : m_r),
     .out_valid(r_s1_valid),
     .out_ready(r_take | r_dump),
     .out_data (r_s1)
@@ -460,7 +460,7 @@ module tmon_port
     .rst_n    (rst_n),
     .in_valid (cut[6] ? err_b_valid : m_axi_bvalid),
     .in_ready (b_in_ready),
-    .in_data  (cut[6] ? {err_b_id, RESP_SLVERR} : m_b),
+    .in_data  (cut[6] ? {err_b_id, tmon_pkg::RESP_SLVERR} : m_b),
     .out_valid(b_s1_valid),
     .out_ready(b_take | b_dump),
     .out_data (b_s1)

@@ -42,17 +42,18 @@ module tmon_regs
   localparam logic [7:0] OFFSET_FAULT_ADDR_LO = 8'h24;
   localparam logic [7:0] OFFSET_FAULT_ADDR_HI = 8'h28;
 
-  localparam port_cfg_t CFG_RESET = '{
-    prescale:    4'h4,
-    base_r:      6'h10,
-    beat_r:      6'h01,
-    base_b:      6'h10,
-    resp_b:      6'h01,
-    base_w:      16'h0100,
-    beat_w:      8'h10,
-    ar_wait:     16'h0400,
-    aw_wait:     16'h0400,
-    tgt_rst_len: 16'h0040
+  // Reset values, in the field order of port_cfg_t
+  localparam port_cfg_t CFG_RESET = {
+    4'h4,     // prescale
+    6'h10,    // base_r
+    6'h01,    // beat_r
+    6'h10,    // base_b
+    6'h01,    // resp_b
+    16'h0100, // base_w
+    8'h10,    // beat_w
+    16'h0400, // ar_wait
+    16'h0400, // aw_wait
+    16'h0040  // tgt_rst_len
   };
 
   logic [7:0]  offset;
@@ -116,14 +117,16 @@ module tmon_regs
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       irq_enable <= 3'h7;
-      for (int p = 0; p < 3; p++) begin
+    end else if (write_irq_enable) begin
+      irq_enable <= reg_wdata[2:0];
+    end
+  end
+
+  for (genvar p = 0; p < 3; p++) begin : g_cfg
+    always_ff @(posedge config_clk) begin
+      if (!rst_n) begin
         cfg[p] <= CFG_RESET;
-      end
-    end else begin
-      if (write_irq_enable) begin
-        irq_enable <= reg_wdata[2:0];
-      end
-      for (int p = 0; p < 3; p++) begin
+      end else begin
         if (write_prescale[p]) begin
           cfg[p].prescale <= reg_wdata[3:0];
         end

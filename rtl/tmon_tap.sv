@@ -15,24 +15,22 @@ module tmon_tap (
 );
 
   // States carry the encoding of the standard's state diagram.
-  typedef enum logic [3:0] {
-    TAP_EXIT2_DR   = 4'h0,
-    TAP_EXIT1_DR   = 4'h1,
-    TAP_SHIFT_DR   = 4'h2,
-    TAP_PAUSE_DR   = 4'h3,
-    TAP_SELECT_IR  = 4'h4,
-    TAP_UPDATE_DR  = 4'h5,
-    TAP_CAPTURE_DR = 4'h6,
-    TAP_SELECT_DR  = 4'h7,
-    TAP_EXIT2_IR   = 4'h8,
-    TAP_EXIT1_IR   = 4'h9,
-    TAP_SHIFT_IR   = 4'hA,
-    TAP_PAUSE_IR   = 4'hB,
-    TAP_IDLE       = 4'hC,
-    TAP_UPDATE_IR  = 4'hD,
-    TAP_CAPTURE_IR = 4'hE,
-    TAP_RESET      = 4'hF
-  } tap_state_t;
+  localparam logic [3:0] TAP_EXIT2_DR   = 4'h0;
+  localparam logic [3:0] TAP_EXIT1_DR   = 4'h1;
+  localparam logic [3:0] TAP_SHIFT_DR   = 4'h2;
+  localparam logic [3:0] TAP_PAUSE_DR   = 4'h3;
+  localparam logic [3:0] TAP_SELECT_IR  = 4'h4;
+  localparam logic [3:0] TAP_UPDATE_DR  = 4'h5;
+  localparam logic [3:0] TAP_CAPTURE_DR = 4'h6;
+  localparam logic [3:0] TAP_SELECT_DR  = 4'h7;
+  localparam logic [3:0] TAP_EXIT2_IR   = 4'h8;
+  localparam logic [3:0] TAP_EXIT1_IR   = 4'h9;
+  localparam logic [3:0] TAP_SHIFT_IR   = 4'hA;
+  localparam logic [3:0] TAP_PAUSE_IR   = 4'hB;
+  localparam logic [3:0] TAP_IDLE       = 4'hC;
+  localparam logic [3:0] TAP_UPDATE_IR  = 4'hD;
+  localparam logic [3:0] TAP_CAPTURE_IR = 4'hE;
+  localparam logic [3:0] TAP_RESET      = 4'hF;
 
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
@@ -41,8 +39,8 @@ module tmon_tap (
   localparam logic [31:0] IDCODE          = 32'h17E0A001;
 
   // STATE MACHINE
-  tap_state_t state;
-  tap_state_t state_next;
+  logic [3:0] state;
+  logic [3:0] state_next;
 
   always_comb begin
     case (state)
