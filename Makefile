@@ -240,4 +240,4 @@ signoff-run:
 signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
--include mk/xcheck.mk
+include mk/xcheck.mk
