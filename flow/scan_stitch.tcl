@@ -155,3 +155,6 @@ foreach order $chains {
 }
 
 utl::info FLW 950 "Stitched $flop_count scan flops into $chain_count chains of $base to [expr {$base + ($extra > 0)}] flops, with $lockups lockup latches."
+
+# The lockup latches join the grid.
+global_connect

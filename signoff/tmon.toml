@@ -2,6 +2,17 @@ include = ["signoff/tmon.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The workload run gives the activity for power and IR. BIST mode is
+# checked with a second workload, in which all twelve macros run:
+# -D workload=test=bist -D power_mode=bist.
+[vars]
+workload = "test=workload"
+power_mode = "func"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+
 [files]
 synth = "build/flow/results/asap7/tmon/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tmon/base/6_final.odb"
@@ -30,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the chains are stitched in the placed design, and until then the scan outputs are tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from ring_clk to clk, open while the launching clock is low"
 
 # MACROS
 [[macro]]
@@ -68,3 +84,9 @@ reason = "register access data is held from the request until its synchronized a
 scheme = "qualified"
 from = ["u_tap.ctrl", "u_mbist.fail_flags", "u_mbist.first_addr", "u_mbist.first_macro"]
 reason = "the BIST mask is taken on the synchronized start, and the results are read only behind the synchronized done, while the other side holds them"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tmon_ring_cdc"
+text = ["default: begin"]
+reason = "ring_state and core_state are two-bit registers that reset to their idle code and are only ever loaded with one of their three named codes, so the fourth code that the default items catch never occurs"
