@@ -108,12 +108,73 @@ module tmon_tap_drv
     step(1'b0, 1'b0, unused);
   endtask
 
+  // Shift-DR left for Pause-DR after bit pause_at and entered again through Exit2-DR
+  task automatic shift_dr_paused(int length, int pause_at, logic [31:0] data_in, output logic [31:0] data_out);
+    logic unused;
+    data_out = '0;
+    to_idle();
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      step(i == pause_at || i == length - 1, data_in[i], data_out[i]);
+      if (i == pause_at && i != length - 1) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        if (state != SHIFT_DR) tb_error($sformatf("TAP model in %s after Pause-DR, expected Shift-DR", state.name()));
+      end
+    end
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift-IR left for Pause-IR after bit pause_at; the second pause ends in Update-IR from Exit2-IR
+  task automatic shift_ir_paused(logic [3:0] code, int pause_at, output logic [3:0] captured);
+    logic unused;
+    to_idle();
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      step(i == pause_at || i == 3, code[i], captured[i]);
+      if (i == pause_at && i != 3) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+        if (state != SHIFT_IR) tb_error($sformatf("TAP model in %s after Pause-IR, expected Shift-IR", state.name()));
+      end
+    end
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture straight to Exit1 and Update, with nothing shifted
+  task automatic capture_update(bit instruction_register);
+    logic unused;
+    to_idle();
+    step(1'b1, 1'b0, unused);
+    if (instruction_register) step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // OPERATION SERVER
 
   // TAP operations are queued and carried out by one process, to keep the callers small
   typedef struct {
-    int          kind;        // 0 instruction, 1 data register, 2 reset by TMS, 3 leave trst_n
+    int          kind;        // 0 instruction, 1 data register, 2 reset by TMS, 3 leave trst_n, 4 paused
+                              // data register, 5 paused instruction, 6 capture and update of DR, 7 of IR
     int          length;
+    int          pause_at;
     logic [31:0] data;
   } operation_t;
 
@@ -122,9 +183,9 @@ module tmon_tap_drv
   int          tickets_done = 0;
   logic [31:0] results[int];
 
-  task automatic run(int kind, int length, logic [31:0] data, output logic [31:0] result);
+  task automatic run(int kind, int length, logic [31:0] data, output logic [31:0] result, input int pause_at = -1);
     int ticket;
-    operations.push_back('{kind, length, data});
+    operations.push_back('{kind, length, pause_at, data});
     tickets_issued++;
     ticket = tickets_issued;
     while (tickets_done < ticket) #(half_period);
@@ -141,6 +202,22 @@ module tmon_tap_drv
 
   task automatic data_register(int length, logic [31:0] data_in, output logic [31:0] data_out);
     run(1, length, data_in, data_out);
+  endtask
+
+  task automatic data_register_paused(int length, int pause_at, logic [31:0] data_in, output logic [31:0] data_out);
+    run(4, length, data_in, data_out, pause_at);
+  endtask
+
+  task automatic instruction_paused(logic [3:0] code, int pause_at);
+    logic [31:0] captured;
+    run(5, 4, {28'h0, code}, captured, pause_at);
+    if (captured[3:0] !== 4'b0001)
+      tb_error($sformatf("instruction register captured %b through Pause-IR, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic capture_and_update(bit instruction_register);
+    logic [31:0] unused;
+    run(instruction_register ? 7 : 6, 0, 32'h0, unused);
   endtask
 
   task automatic test_logic_reset();
@@ -168,7 +245,14 @@ module tmon_tap_drv
         end
         1: shift_dr(operation.length, operation.data, result);
         2: reset_by_tms();
-        default: release_clocks();
+        3: release_clocks();
+        4: shift_dr_paused(operation.length, operation.pause_at, operation.data, result);
+        5: begin
+          shift_ir_paused(operation.data[3:0], operation.pause_at, captured);
+          result = {28'h0, captured};
+        end
+        6: capture_update(1'b0);
+        default: capture_update(1'b1);
       endcase
       results[tickets_done + 1] = result;
       tickets_done++;

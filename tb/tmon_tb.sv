@@ -1044,7 +1044,7 @@ module tmon_tb;
     tb_note($sformatf("case %s on port %0d", label, p));
     router_defaults(p);
     target_defaults(p);
-    `TARGET(p, inject_kind = kind)
+    `TARGET(p, inject_kind = kind == 10 ? 9 : kind)
     `TARGET(p, inject_done = 0)
     responder_before = u_ref.count(p, "responder_r");
     case (kind)
@@ -1064,6 +1064,21 @@ module tmon_tb;
         `ROUTER(p, push_write(make_ax(8'h34, rnd_addr(), 8'h7)))
         deadline = cycle + 100;
         while (target_count(p, "aw") == 0 && cycle < deadline) @(posedge clk);
+      end
+      10: begin
+        // the early B comes for the second write of an ID, once the first one has been answered
+        longint aw_before;
+        longint b_before;
+        aw_before = target_count(p, "aw");
+        b_before = target_count(p, "b");
+        `ROUTER(p, push_write(make_ax(8'h35, rnd_addr(), 8'h0)))
+        `ROUTER(p, push_write(make_ax(8'h35, rnd_addr(), 8'h3)))
+        pause_w_after(p, 1);
+        deadline = cycle + 200;
+        while ((target_count(p, "aw") < aw_before + 2 || target_count(p, "b") == b_before) && cycle < deadline)
+          @(posedge clk);
+        if (cycle >= deadline) tb_error($sformatf("%s: the first write of ID 35 was not answered", label));
+        wait_cycles(8);
       end
       default: begin
         if (stall > 0) `ROUTER(p, rready_hold = 1)
@@ -1091,16 +1106,92 @@ module tmon_tb;
     prove_port(p, label);
   endtask
 
+  // A response for the second request of an ID before the target has accepted that request (for a
+  // write, its last W beat), with the second request in every entry of the table. Each case takes
+  // two entries from the free list, so one extra request halfway through moves the second request
+  // onto the entries of the other parity.
+  task automatic early_response_sweep_case(int p, bit write);
+    string label;
+    label = write ? "B before the last W beat of the second write, in every entry"
+                  : "R beat before the second read is accepted, in every entry";
+    tb_note($sformatf("case %s on port %0d", label, p));
+    router_defaults(p);
+    target_defaults(p);
+    reg_write(port_reg(p, REG_TGT_RST_LEN), 32'd1);
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      longint taken;
+      longint answered;
+      longint deadline;
+      router_defaults(p);
+      target_defaults(p);
+      if (i == TABLE_DEPTH / 2) begin
+        if (write) `ROUTER(p, push_write(make_ax(8'h36, rnd_addr(), 8'h0)))
+        else `ROUTER(p, push_read(make_ax(8'h36, rnd_addr(), 8'h0)))
+        wait_idle(p, 400, label);
+      end
+      if (write) begin
+        `TARGET(p, inject_kind = 9)
+        `TARGET(p, inject_done = 0)
+        taken = target_count(p, "aw");
+        answered = target_count(p, "b");
+        `ROUTER(p, push_write(make_ax(8'h35, rnd_addr(), 8'h0)))
+        `ROUTER(p, push_write(make_ax(8'h35, rnd_addr(), 8'h3)))
+        pause_w_after(p, 1);
+      end else begin
+        taken = target_count(p, "ar");
+        answered = target_count(p, "r");
+        `TARGET(p, ar_accept_limit = taken + 1)
+        `ROUTER(p, push_read(make_ax(8'h35, rnd_addr(), 8'h0)))
+        `ROUTER(p, push_read(make_ax(8'h35, rnd_addr(), 8'h0)))
+      end
+      deadline = cycle + 200;
+      while (cycle < deadline && !(write ? target_count(p, "aw") == taken + 2 && target_count(p, "b") != answered
+                                         : m_arvalid[p] && target_count(p, "r") != answered))
+        @(posedge clk);
+      if (cycle >= deadline) tb_error($sformatf("%s: the first request of ID 35 was not answered", label));
+      wait_cycles(8);
+      if (write) `TARGET(p, inject_armed = 1)
+      else `TARGET(p, r_manual.push_back('{8'h35, rnd64(), RESP_OKAY, 1'b1}))
+      wait_severed(p, 40);
+      `ROUTER(p, w_pause = 0)
+      wait_idle(p, 400, label);
+      reg_write(port_reg(p, REG_CTRL), 32'h1);
+      deadline = cycle + 400;
+      while (fault_severed[p] && cycle < deadline) @(posedge clk);
+      if (fault_severed[p]) tb_error($sformatf("port %0d still severed after RECONNECT (%s)", p, label));
+    end
+    reg_write(REG_IRQ_STATUS, 32'(1 << p));
+    reg_write(port_reg(p, REG_TGT_RST_LEN), 32'h40);
+    router_defaults(p);
+    target_defaults(p);
+    prove_port(p, label);
+  endtask
+
   task automatic test_target_faults();
-    int    kinds[11] = '{1, 2, 3, 4, 5, 3, 5, 6, 7, 8, 9};
-    int    stalls[11] = '{0, 0, 0, 0, 0, 20, 20, 0, 0, 0, 0};
-    string labels[11] = '{"R valid dropped", "R payload changed", "RLAST on beat 2 of 4", "RLAST missing",
+    int    kinds[12] = '{1, 2, 3, 4, 5, 3, 5, 6, 7, 8, 9, 10};
+    int    stalls[12] = '{0, 0, 0, 0, 0, 20, 20, 0, 0, 0, 0, 0};
+    string labels[12] = '{"R valid dropped", "R payload changed", "RLAST on beat 2 of 4", "RLAST missing",
                           "R beat of an unknown ID", "RLAST early while the router stalls R",
                           "unknown R ID while the router stalls R", "B valid dropped", "B payload changed",
-                          "B of an unknown ID", "B before the last W beat"};
+                          "B of an unknown ID", "B before the last W beat",
+                          "B before the last W beat of the second write of an ID"};
     watchdog_cycles = 200000;
     for (int p = 0; p < 3; p++)
-      for (int i = 0; i < 11; i++) target_case(p, kinds[i], labels[i], stalls[i]);
+      for (int i = 0; i < 12; i++) target_case(p, kinds[i], labels[i], stalls[i]);
+    fork
+      begin
+        early_response_sweep_case(0, 1'b1);
+        early_response_sweep_case(0, 1'b0);
+      end
+      begin
+        early_response_sweep_case(1, 1'b1);
+        early_response_sweep_case(1, 1'b0);
+      end
+      begin
+        early_response_sweep_case(2, 1'b1);
+        early_response_sweep_case(2, 1'b0);
+      end
+    join
   endtask
 
   // TIMEOUTS
@@ -1280,6 +1371,47 @@ module tmon_tb;
     end
   endtask
 
+  // A one-tick budget on one open read (write) at a time, TABLE_DEPTH times over, so that the free
+  // list hands every entry of the table to a transaction that times out
+  task automatic entry_sweep_case(int p, bit write);
+    int     kind;
+    ax_t    request;
+    longint start;
+    string  label;
+    kind = write ? KIND_TIMEOUT_B : KIND_TIMEOUT_R;
+    label = write ? "write response timeout in every entry" : "read data timeout in every entry";
+    tb_note($sformatf("case %s on port %0d", label, p));
+    router_defaults(p);
+    target_defaults(p);
+    set_budgets(p, 0, 1, 0, 1, 0);
+    reg_write(port_reg(p, REG_TGT_RST_LEN), 32'd1);
+    if (write) `TARGET(p, b_stop = 1)
+    else `TARGET(p, r_stop = 1)
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      longint deadline;
+      request = make_ax(8'h58 + 8'(i % 4), rnd_addr(), 8'(i % 3));
+      u_ref.announce(p, kind, cycle, cycle + 100000, request.id, 1, write, request.addr);
+      if (write) `ROUTER(p, push_write(request))
+      else `ROUTER(p, push_read(request))
+      wait_for(p, write ? "wlast_taken" : "ar_taken", 100, start);
+
+      // With one counted cycle per tick the budget expires within three ticks and four cycles, and the
+      // sever follows within eight more
+      u_ref.announce(p, kind, start, start + 3 + 4 + 8 + 1, request.id, 1, write, request.addr);
+      wait_severed(p, 40);
+      wait_idle(p, 400, label);
+      reg_write(port_reg(p, REG_CTRL), 32'h1);
+      deadline = cycle + 400;
+      while (fault_severed[p] && cycle < deadline) @(posedge clk);
+      if (fault_severed[p]) tb_error($sformatf("port %0d still severed after RECONNECT (%s)", p, label));
+    end
+    reg_write(REG_IRQ_STATUS, 32'(1 << p));
+    set_budgets(p, 4, 16, 1, 16, 1);
+    reg_write(port_reg(p, REG_TGT_RST_LEN), 32'h40);
+    target_defaults(p);
+    prove_port(p, label);
+  endtask
+
   task automatic test_timeouts();
     logic [31:0] info_before;
     logic [31:0] info_after;
@@ -1301,6 +1433,20 @@ module tmon_tb;
       short_waits_case(p);
     end
     busy_wheel_case();
+    fork
+      begin
+        entry_sweep_case(0, 1'b1);
+        entry_sweep_case(0, 1'b0);
+      end
+      begin
+        entry_sweep_case(1, 1'b1);
+        entry_sweep_case(1, 1'b0);
+      end
+      begin
+        entry_sweep_case(2, 1'b1);
+        entry_sweep_case(2, 1'b0);
+      end
+    join
 
     // Deep same-ID queues of long bursts on a slow but healthy target
     tb_note("slow healthy target with deep same-ID queues");
@@ -1661,6 +1807,69 @@ module tmon_tb;
     wait_connected();
   endtask
 
+  // A ring read of ID met by a core reset at a swept delay after the read is queued, either on a
+  // settled ring or in the first cycles after a ring reset, when the request waits for the old
+  // acknowledge to be seen low. A read queued with rst_n already low must be refused.
+  task automatic ring_core_reset_case(bit after_ring_reset);
+    int interrupted;
+    int completed;
+    tb_note($sformatf("case core reset during a ring read%s", after_ring_reset ? " just after a ring reset" : ""));
+    interrupted = 0;
+    completed = 0;
+    for (int p = 0; p < 3; p++) begin
+      router_defaults(p);
+      target_defaults(p);
+    end
+    wait_all_idle(2000, "before core resets during ring reads");
+    for (int delay = 0; delay < 100; delay += 6) begin
+      logic [31:0] value;
+      int          status;
+      if (after_ring_reset) begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        @(posedge ring_clk);
+      end
+      @(negedge ring_clk);
+
+      // rst_n changes on a falling edge of clk, clear of the edges that sample it
+      if (delay == 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        link_rst = 1'b1;
+      end
+      u_ring.start(1'b0, REG_ID, 32'h0);
+      if (delay > 0) begin
+        #(1ns * delay);
+        @(negedge clk);
+        rst_n = 1'b0;
+        link_rst = 1'b1;
+      end
+      u_ring.finish(value, status);
+      if (status == RING_OK && value == ID_VALUE) begin
+        completed++;
+      end else if (status == RING_CORE_RESET && value == 32'h0) begin
+        interrupted++;
+      end else begin
+        tb_error($sformatf("ring read of ID with a core reset %0d ns after it: status %0d data %08h", delay, status,
+                           value));
+      end
+      if (delay == 0 && status != RING_CORE_RESET)
+        tb_error($sformatf("ring read of ID queued with rst_n low answered with status %0d", status));
+      wait_cycles(3);
+      @(posedge clk);
+      rst_n <= 1'b1;
+      link_rst <= 1'b0;
+      wait_connected();
+      reg_check(REG_ID);
+      reg_check(port_reg(1, REG_PRESCALE));
+    end
+    tb_note($sformatf("ring reads met by a core reset: %0d completed, %0d answered CORE_RESET", completed, interrupted));
+    if (completed == 0) tb_error("no ring read completed ahead of the core reset in the sweep");
+  endtask
+
   task automatic test_resets();
     longint      fall[3];
     longint      first_ar;
@@ -1675,6 +1884,8 @@ module tmon_tb;
     core_reset_at_edge(300ps);
     ring_reset_at_forward(200ps);
     ring_reset_at_forward(2ns);
+    ring_core_reset_case(1'b0);
+    ring_core_reset_case(1'b1);
 
     // CORE RESET ALONE
     tb_note("core reset in mid-traffic");
@@ -2009,6 +2220,30 @@ module tmon_tb;
     u_tap.data_register(24, 32'hFFFFFF, captured);
     tap_read_status(status);
     if (status != 0) tb_error($sformatf("MBIST_STATUS %06h after an Update-DR of ones", status));
+
+    // Pause-IR and Pause-DR in the middle of a shift
+    u_tap.instruction_paused(4'b0001, 1);
+    u_tap.data_register_paused(32, 13, 32'h0, captured);
+    if (captured != IDCODE_VALUE) tb_error($sformatf("IDCODE read through Pause-DR %08h", captured));
+    u_tap.instruction_paused(4'b1000, 2);
+    u_tap.data_register_paused(13, 5, {19'h0, 12'h3C5, 1'b0}, captured);
+    if (captured[12:0] != {12'hA5A, 1'b0})
+      tb_error($sformatf("MBIST_CTRL captured %04h through Pause-DR, expected %04h", captured[12:0], {12'hA5A, 1'b0}));
+    tap_read_ctrl(control);
+    if (control != {12'h3C5, 1'b0})
+      tb_error($sformatf("MBIST_CTRL reads %04h after a write through Pause-DR, expected %04h", control, {12'h3C5, 1'b0}));
+
+    // Capture straight to Update leaves MBIST_CTRL as it was and loads the IR with its capture value 0001
+    u_tap.capture_and_update(1'b0);
+    tap_read_ctrl(control);
+    if (control != {12'h3C5, 1'b0})
+      tb_error($sformatf("MBIST_CTRL reads %04h after Capture-DR to Update-DR, expected %04h", control, {12'h3C5, 1'b0}));
+    u_tap.instruction(4'b1111);
+    u_tap.capture_and_update(1'b1);
+    u_tap.data_register(32, 32'h0, captured);
+    if (captured != IDCODE_VALUE)
+      tb_error($sformatf("data register after Capture-IR to Update-IR reads %08h, expected IDCODE", captured));
+    tap_write_ctrl(1'b0, 12'h000);
 
     // all twelve memories, with four reads and four writes per port arriving during the test
     start = cycle;
