@@ -128,12 +128,15 @@ handoff: flow-final flow-scan
 	done
 	rm $(HANDOFF)/tmon_abstract.sdc
 
-flow-image: flow-place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image
+flow-image: flow-place flow-final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image IMAGE_STAGE=3_place
 	convert $(FLOW_REPORTS)/3_place.png -resize 800x -colors 64 runs/tmon_placed.png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final
+	convert $(FLOW_REPORTS)/6_final.png -resize 800x -colors 64 runs/tmon_routed.png
 
-flow-paths: flow-place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_8_paths
+flow-paths: flow-place flow-final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_8_paths PATHS_STAGE=3_place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=6_paths PATHS_STAGE=6_final
 
 # The placed design is held to the utilization band of the flow settings,
 # and the final one to 52% within two points.
@@ -231,8 +234,8 @@ ci-early:
 # fails at the end if any step failed.
 .PHONY: signoff signoff-run signoff-bist-ir
 signoff:
-	$(MAKE) flow handoff
-	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift
+	$(MAKE) -k flow handoff; flow=$$?; \
+	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift && exit $$flow
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tmon

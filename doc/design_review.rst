@@ -58,8 +58,8 @@ First review
    * - DR-9
      - 52% utilization with wide macro halos and the growth from synthesis to routing left the cells 74 to 84% of their usable area.
      - high
-     - The outline is fixed at RTL freeze from the area measured after scan, clock tree and repair. Halos are narrow except on the pin side. SRAM clocks take an early tap of the tree.
-     - first full pass (utilization check, hold buffer count)
+     - The outline is fixed at RTL freeze from the area measured after scan, clock tree and repair: 343.44 x 114.48 um. Halos are narrow except on the pin side. The early SRAM clock tap was tried and made the SRAM clocks late, so it was dropped; their hold is met by hold buffers with the rest.
+     - run 14: 47.7% after the tree and repair on the earlier outline, 7,723 hold buffers (mostly on scan paths); run 16 on the frozen outline
    * - DR-10
      - At about 2 W/mm2 with a 50 um checkerboard of bumps, a stock grid drops about 3.5% against the 2.4% limit.
      - high

@@ -141,6 +141,13 @@ Core and ring flip-flops have synchronous resets from their domain's ``tmon_rese
 
 Clock gates (``tmon_clock_gate``, test enable from ``test_mode``) serve the BIST sequencer and collars, each error responder, the fault records and the configuration registers.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the south centre. The tree is built of BUFx12 with clock wires estimated on M5, and its 64 upper nets are routed on the tree builder's non-default rule of double spacing. The register tree of ``clk`` has seven to eight levels and about 380 ps of insertion delay at the slow corner. The clock gates and the 24 SRAM clock pins hang on a separate shallow branch, which the builder balances with the register tree by 51 delay buffers. The plan hung the SRAM clocks on an early tap of the tree, so that useful skew would meet most of their inputs' 50 ps hold. A trial of that on the first full pass made the SRAM clocks late instead, because the taps early enough lay far from the macros (run 14 in the run records), so the SRAM inputs' hold is met by hold buffers like every other path. Most hold buffers sit on scan paths, where a flop's scan input is driven straight from its neighbour's output and the skew between leaves of the tree exceeds the flop's clock-to-output at the fast corner.
+
+After the tree the SDC is read again, so that the port delays follow the tree's mean arrival at the port registers, and setup and hold are repaired at both corners together. The sign-off modes hold ``scan_en`` and ``test_mode`` constant. The flow leaves them free for repair, so that both inputs of every scan flop and reset bypass are repaired, and cuts only the paths from the two pins themselves, which no mode times.
+
 Floorplan
 ---------
 
@@ -149,7 +156,7 @@ The floorplan follows the data flow of a port: pins on the north edge, slices an
 Outline
 ~~~~~~~
 
-The core is three times as long as it is deep. We size it for 52% utilization (standard cells, taps and macros over the core) at the routed stage. At ``ENTRIES`` = 48 the placed design, after the scan swap and repair, holds 19,250 um2 of cells, taps and macros (run 9 in the run records). The clock tree and hold repair add about 15%, which gives 22,140 um2 at the routed stage and a core of 42,570 um2. With the width a multiple of 1.62 um, so that the depth is a whole number of 0.27 um rows, the core is 358.02 x 119.34 um (42,726 um2), with a margin of 2.16 um to the die. The outline is fixed at RTL freeze from the area measured after scan, clock tree and repair in the first full pass.
+The core is three times as long as it is deep and is sized for 52% utilization (standard cells and macros over the core, taps, fill and decap aside) at the routed stage. The outline is fixed at RTL freeze from the first full pass (run 14 in the run records). After scan, the clock tree and repair, the cells and macros take 20,380 um2, 47.7% of that pass's 358.02 x 119.34 um core. For 52% the core needs 39,190 um2. With the width a multiple of 1.62 um, so that the depth is a whole number of 0.27 um rows, the frozen core is 343.44 x 114.48 um (39,317 um2, 51.8% at that area), with a margin of 2.16 um to the die, which is 347.76 x 118.80 um (41,314 um2).
 
 The plan's estimate was 275 x 92 um for 11,500 um2 of synthesized cells and macros. The design synthesizes to 17,940 um2, because the slices, the front end's stall copy, the ID slots and the wheels hold 20,000 flops against the 14,000 planned.
 

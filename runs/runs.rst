@@ -1,9 +1,10 @@
 Flow runs
 =========
 
-Runs of the flow on the design, newest last. Setup figures are at the slow corner and hold at the fast corner, both with
-the placer's parasitic estimate and ideal clocks, since no run has reached the clock tree. Overflow and DRC counts need
-routing, which no run has reached. Area is standard cells and macros, taps aside.
+Runs of the flow on the design, newest last. Setup figures are at the slow corner and hold at the fast corner. Up to
+run 13 they rest on the placer's parasitic estimate and ideal clocks; from run 14 the stage reached says which
+estimate they rest on (propagated clocks after the tree, global-route parasitics after global route). Overflow is the
+global router's total, and DRC the detailed router's count. Area is standard cells and macros, taps aside.
 
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 no.  run                                     stage reached    WNS (ps)   TNS (ns)   hold (ps)  overflow  DRC    area (um2)  utilization  IR drop
@@ -21,6 +22,9 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 11   48 entries, 358.02 um core (flow-06)    detailed place   -3.7       -0.00      --         --        --     19,259      45.1%        3.22%
 12   CI, 358.02 um core, fresh clone         global place     --         --         --         --        --     --          43.3%        --
 13   bump grid centred (flow-06, flow-07)    detailed place   -3.7       -0.00      --         --        --     19,259      45.1%        1.84%
+14   first full pass (flow-08)               global route     +10.3      0.00       +10.0      0         --     20,380      47.7%        --
+15   CI with chains stitched (flow-08)       global place     --         --         --         --        --     --          --           --
+16   frozen outline 343.44 um (flow-08)      detailed place   +17.2      0.00       --         --        --     19,295      49.1%        --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -38,3 +42,10 @@ step failed at 3.22% on VSS, because the bump grid was still placed for the old 
 ``.ci/run`` on commit 63500db from a fresh clone with an empty HOME: every check passed, and it took 24.5 minutes
 (functional checks with mutants 14 minutes beside the flow to global placement, then the early sign-off check 10.5
 minutes) on a machine that was also running the full flow.
+
+Run 14 is the first pass beyond placement (record flow-08): the chains stitched in placement order, the clock tree
+built and repaired at both corners (7,526 hold buffers, mostly on scan paths), global route with no overflow and
+timing met with 10 ps margins. Its detailed route is record flow-09. Run 15 ran the CI flow with the chains stitched
+and checked: its first try failed the supply check on the two lockup latches, and the second passed every check. Run
+16 took the frozen RTL (commit 01df179) to the frozen outline; it was stopped after the clock tree to give run 14's
+detailed route the machine's memory.
