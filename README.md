@@ -6,38 +6,53 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the placed design of flow run 13 (`runs/runs.rst`): three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge.
 
-**Status: not signed off.** The design is placed on its floorplan with scan flops in. Scan stitching, the clock tree, routing, GDS and the full sign-off run in all four modes are the next work, and RTL freeze has not been declared. No full `signoff run` has been made yet, so `signoff/pending` does not exist yet; CI's checks (below) pass.
+**Status: not signed off.** The first full pass (run 14) has its scan chains stitched and checked, its clock tree built and repaired at both corners, and global route with no overflow and timing met at both corners with the router's parasitics; its detailed route had not converged when this was written (record flow-09 follows it). No whole `signoff run` has been made yet, so `signoff/pending` does not exist yet. The RTL and the outline are frozen (below). CI's checks pass.
+
+## RTL freeze
+
+The RTL is frozen at commit 01df179, with `ENTRIES` = 48. The outline is fixed from the area that the first full pass measured after scan, the clock tree and repair (20,380 um2 of cells and macros):
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 343.44 | 114.48 | 39,317 |
+| die | 347.76 | 118.80 | 41,314 (die_area_um2) |
+
+The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core and synthesized from the RTL of commit 46d20d5, which differs from the frozen RTL only in how five constructs are written for Icarus; sign-off's `rtl` check compares its routed netlist with the frozen RTL. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | -3.7 ps (within 5% of the period) after placement, ideal clocks, placer's parasitic estimate | flow run 13, commit 8c2720a |
-| hold at FF | 8 ps uncertainty | not judged: no clock tree yet | |
-| ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI run 12 |
-| port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI run 12 |
-| sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit a4f36a9 |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +10.3 ps after global route, with the router's parasitics and propagated clocks | run 14, commit cc693c3 |
+| hold at FF | 8 ps uncertainty | +10.0 ps after global route | run 14 |
+| ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI, run 12 |
+| port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI, run 12 |
+| sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit 8131dfc |
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
-| utilization | 52% at the routed stage | 45.1% after placement, before the tree and hold repair | flow run 13 |
-| SLVT share | at most 28% of cells | 12 of 111,243 cells (0.01%) | flow run 13 |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.77% VDD, 1.84% VSS, on the floorplan's grid with an estimated 50 mW | flow run 13 |
-| scan chains | 16, lengths within 1% | flops swapped to scan flops; chains not yet stitched | |
-| instances | about 52,000 (sizing parameter 48 to 64) | 118,053 after synthesis at 48 entries, 111,243 placed | runs `flow-05` and 13 |
-
-The instance count is more than twice the plan at either end of the sizing range (125,694 at 64 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned. `ENTRIES` is 48, the accepted value nearest the plan.
+| utilization | 52% at the routed stage | 47.7% after the tree and repair on the 358.02 x 119.34 um core; the frozen 343.44 x 114.48 um core gives 51.8% at that area | run 14; run 16 placed at 49.1% |
+| SLVT share | at most 28% of cells | 677 of 122,261 cells (0.6%) | run 14, global route |
+| static IR drop | 2.4% at workload power, and in BIST mode | 1.77% VDD, 1.84% VSS, on the floorplan's grid with an estimated 50 mW; not yet with the workload's power | run 13 |
+| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches; the shift simulation passes on every chain | run 14, placed netlist |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | `signoff --only coverage`, commit 8131dfc |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | commit 8131dfc |
+| instances | about 52,000 (sizing parameter 48 to 64) | 118,053 after synthesis at 48 entries, 122,261 after the tree and repair | runs 9 and 14 |
 
 ## Using it
 
-Tools the project needs, as installed on the machine: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Verilator 5, KLayout, and Rumur (Debian's `rumur`, for the protocol models only).
+Tools the project needs, as installed on the machine: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (`convert`, for the layout pictures) and Rumur (Debian's `rumur`, for the protocol models only).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run signoff/tmon.toml --only lock,design,bench,mutants` beside the flow to global placement with its checks (constraints, macros, supplies, floorplan and pins), then `signoff run --early` on the placed database; about 25 minutes |
+| `make ci` | the test command that CI runs: `signoff run signoff/tmon.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains), then `signoff run --early` on the placed database |
+| `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, the whole sign-off run in all four modes, IR in BIST mode, and the project's own checks (several hours) |
+| `make flow` | synthesis to GDS with the static IR estimate, worst paths, layout pictures, floorplan, utilization and SLVT check and the scan chain check |
+| `make handoff` | GDS, LEF abstract, Liberty at both corners, netlist, SPEF, SDC by mode, pin order, scan chain description and TAP instruction list in `build/handoff` |
 | `make sim` | the testbench's twelve runs on the RTL in Verilator |
+| `make xcheck`, `make scan-shift` | the four-state reset simulation in Icarus; the scan shift simulation through all 16 chains of the routed netlist |
+| `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test` | each own check on a bad input, where it must fail |
 | `make model` | the Murphi models, outside CI (about eight minutes) |
-| `make flow` | synthesis, floorplan, power grid and static IR, placement, worst paths, layout picture and floorplan check (about 45 minutes) |
 
-`build/` holds every result and is rebuilt from the committed files; the flow reads copies of its sources under `build/src` that change only when their content does.
+`build/` holds every result and is rebuilt from the committed files; the flow reads copies of its sources under `build/src` that change only when their content does, and a changed setting or hook script restarts the flow from the first stage that reads it.
 
 ## Documents
 
@@ -47,8 +62,11 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - `doc/design_review.rst`: review and model findings with the tests that cover them
 - `doc/models.rst`: the protocol models and what they found
 - `runs/`: the runs table and a record of each run that decided something
+- `signoff/pending`: every sign-off item that is not met, with its figure
 
 ## Known limits
 
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
+- The instance count is more than twice the plan (118,053 after synthesis, 122,261 after the tree and repair at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
+- Three mutants survive (numbers 8, 106 and 111 of the draw); as far as the RTL was read, none changes a reachable outcome.
 - CI takes about 25 minutes against an aim of 20.
