@@ -52,6 +52,6 @@ Safety controller
 Power and bumps
 ---------------
 
-The block takes VDD and VSS from the chip's bumps through its own M8 and M9 straps; it has no supply pins of its own below M9. The bumps are assumed on a 50 um grid, VDD and VSS alternating in both directions (a checkerboard), with 16 um pads. The grid is centred on the core: on the current outline (358.02 x 119.34 um) the first bump is 4.01 um right of and 9.67 um above the core's lower left corner, which gives eight columns and three rows. The block's M8 and M9 strap pairs are centred on every bump row and column, so the chip must place its bumps on that grid over the block. ``flow/power_sources.toml`` lists the points on the M9 straps under each pad that the IR analysis feeds.
+The block takes VDD and VSS from the chip's bumps through its own M8 and M9 straps; it has no supply pins of its own below M9. The bumps are assumed on a 50 um grid, VDD and VSS alternating in both directions (a checkerboard), with 16 um pads. The grid is centred on the core: on the frozen outline (core 343.44 x 114.48 um) the first bump is 21.72 um right of and 7.24 um above the core's lower left corner, which gives seven columns and three rows. The block's M8 and M9 strap pairs are centred on every bump row and column, so the chip must place its bumps on that grid over the block. ``flow/power_sources.toml`` lists the points on the M9 straps under each pad that the IR analysis feeds.
 
 The block's own static IR drop counts against the chip's 3% per rail. The limit held here is 2.4% at the workload's power, which is 3% at 1.25 times full-load power; the chip's grid above the bumps must leave room for it.

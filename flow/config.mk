@@ -36,13 +36,11 @@ export OCV_DERATE            = 0.05
 export SRAM_DERATE           = 0.10
 
 # FLOORPLAN
-# The core is three times as long as it is deep, and is sized for 52% at
-# the routed stage from the placed area at ENTRIES = 48 (19,250 um2 of
-# cells, taps and macros after scan swap and repair) and 15% of growth for
-# the clock tree and hold repair. The outline is fixed at RTL freeze. The
-# width is a multiple of 1.62 um, so that the depth is a whole number of
-# rows of 0.27 um.
-export CORE_WIDTH  ?= 358.02
+# The core is three times as long as it is deep. The outline is frozen: it
+# holds the 20,380 um2 of cells and macros that the first full pass had
+# after scan, the clock tree and repair at 52%. The width is a multiple of
+# 1.62 um, so that the depth is a whole number of rows of 0.27 um.
+export CORE_WIDTH  ?= 343.44
 export CORE_MARGIN  = 2.16
 export CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", int($(CORE_WIDTH) / 3 / 0.27 + 0.5) * 0.27 }')
 export CORE_AREA   := $(shell awk 'BEGIN { m = $(CORE_MARGIN); printf "%.3f %.3f %.3f %.3f", m, m, m + $(CORE_WIDTH), m + $(CORE_HEIGHT) }')
