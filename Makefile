@@ -43,6 +43,7 @@ STAGE_3_3_place_gp.odb      := global_place.tcl
 STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl
 STAGE_3_5_place_dp.odb      := place.tcl
 STAGE_4_1_cts.odb           := route.mk cts.tcl
+STAGE_5_1_grt.odb           := global_route.tcl
 STAGES := $(patsubst STAGE_%,%,$(filter STAGE_%,$(.VARIABLES)))
 
 sources: flow/pin_order.cfg

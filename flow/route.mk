@@ -8,6 +8,9 @@ export TMON_FLOW_SDC          = $(TMON_ROOT)/build/src/constraints/tmon_func.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TMON_FLOW)/global_route.tcl
+
 # GDS
 # The register file has no layout in the kit.
 export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -22,9 +22,10 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 11   48 entries, 358.02 um core (flow-06)    detailed place   -3.7       -0.00      --         --        --     19,259      45.1%        3.22%
 12   CI, 358.02 um core, fresh clone         global place     --         --         --         --        --     --          43.3%        --
 13   bump grid centred (flow-06, flow-07)    detailed place   -3.7       -0.00      --         --        --     19,259      45.1%        1.84%
-14   first full pass (flow-08)               global route     +10.3      0.00       +10.0      0         --     20,380      47.7%        --
+14   first full pass (flow-08, flow-09)      detailed route   +10.3      0.00       +10.0      0         3,225  20,380      47.7%        --
 15   CI with chains stitched (flow-08)       global place     --         --         --         --        --     --          --           --
-16   frozen outline 343.44 um (flow-08)      detailed place   +17.2      0.00       --         --        --     19,295      49.1%        --
+16   frozen outline 343.44 um (flow-08)      clock tree       +17.2      0.00       --         --        --     19,295      49.1%        2.37%
+17   run 16, M2 held back (flow-09)          global route     +10.0      0.00       +10.0      0         --     20,290      51.6%        --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -45,7 +46,10 @@ minutes) on a machine that was also running the full flow.
 
 Run 14 is the first pass beyond placement (record flow-08): the chains stitched in placement order, the clock tree
 built and repaired at both corners (7,526 hold buffers, mostly on scan paths), global route with no overflow and
-timing met with 10 ps margins. Its detailed route is record flow-09. Run 15 ran the CI flow with the chains stitched
-and checked: its first try failed the supply check on the two lockup latches, and the second passed every check. Run
-16 took the frozen RTL (commit 01df179) to the frozen outline; it was stopped after the clock tree to give run 14's
-detailed route the machine's memory.
+timing met with 10 ps margins (the timing and area columns are at global route). Its detailed route went from 44,058
+markers to 3,225 in three passes of about an hour each and was stopped in the fourth, with nothing streamed (record
+flow-09). Run 15 ran the CI flow with the chains stitched and checked: its first try failed the supply check on the
+two lockup latches, and the second passed every check. Run 16 took the frozen RTL (commit 01df179) to the frozen
+outline; its timing and area columns are at placement, and its floorplan IR estimate, with seven bump columns, is
+1.93% on VDD and 2.37% on VSS. It was stopped after the clock tree while run 14's detailed route needed the memory,
+and its global route was run afterwards with the new layer adjustments (run 17).

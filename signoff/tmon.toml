@@ -4,10 +4,12 @@ patience = 4
 
 # The workload run gives the activity for power and IR. BIST mode is
 # checked with a second workload, in which all twelve macros run:
-# -D workload=test=bist -D power_mode=bist.
+# -D workload=test=bist -D power_mode=bist. The database is the final one
+# unless -D final names an earlier stage.
 [vars]
 workload = "test=workload"
 power_mode = "func"
+final = "6_final"
 
 [power]
 workload = "$workload"
@@ -15,7 +17,7 @@ mode = "$power_mode"
 
 [files]
 synth = "build/flow/results/asap7/tmon/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tmon/base/6_final.odb"
+odb = "build/flow/results/asap7/tmon/base/$final.odb"
 gds = "build/flow/results/asap7/tmon/base/6_final.gds"
 
 # MODES

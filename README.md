@@ -4,9 +4,9 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 ![Placed layout](runs/tmon_placed.png)
 
-The picture is the placed design of flow run 13 (`runs/runs.rst`): three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge.
+The picture is the frozen outline after the clock tree and global route, run 17 (`runs/runs.rst`): three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge.
 
-**Status: not signed off.** The first full pass (run 14) has its scan chains stitched and checked, its clock tree built and repaired at both corners, and global route with no overflow and timing met at both corners with the router's parasitics; its detailed route had not converged when this was written (record flow-09 follows it). No whole `signoff run` has been made yet, so `signoff/pending` does not exist yet. The RTL and the outline are frozen (below). CI's checks pass.
+**Status: not signed off.** The first full pass (run 14) has its scan chains stitched and checked, its clock tree built and repaired at both corners, and global route with no overflow and timing met at both corners with the router's parasitics. Its detailed route went from 44,058 markers to 3,225 in three passes of an hour each, mostly on M2, and was stopped, so no GDS, hand-off views or whole `signoff run` exist yet; `signoff/pending` lists what stands open. The RTL and the outline are frozen (below), and the frozen outline has been taken to global route with layer adjustments that move wiring off M2 (run 17). CI's checks pass.
 
 ## RTL freeze
 
@@ -23,16 +23,16 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +10.3 ps after global route, with the router's parasitics and propagated clocks | run 14, commit cc693c3 |
-| hold at FF | 8 ps uncertainty | +10.0 ps after global route | run 14 |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +10.0 ps after global route on the frozen outline, with the router's parasitics and propagated clocks (+10.3 ps in run 14); not yet with extracted parasitics | run 17; run 14, commit cc693c3 |
+| hold at FF | 8 ps uncertainty | +10.0 ps after global route | runs 14 and 17 |
 | ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI, run 12 |
 | port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI, run 12 |
 | sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit 8131dfc |
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
-| utilization | 52% at the routed stage | 47.7% after the tree and repair on the 358.02 x 119.34 um core; the frozen 343.44 x 114.48 um core gives 51.8% at that area | run 14; run 16 placed at 49.1% |
-| SLVT share | at most 28% of cells | 677 of 122,261 cells (0.6%) | run 14, global route |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.77% VDD, 1.84% VSS, on the floorplan's grid with an estimated 50 mW; not yet with the workload's power | run 13 |
-| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches; the shift simulation passes on every chain | run 14, placed netlist |
+| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core after the tree and repair at global route (47.7% on the earlier 358.02 um core) | run 17, commit a8035c5; run 14 |
+| SLVT share | at most 28% of cells | 666 of 121,265 cells (0.5%) | run 17, global route |
+| static IR drop | 2.4% at workload power, and in BIST mode | 1.93% VDD, 2.37% VSS on the frozen outline's floorplan grid with an estimated 50 mW; not yet with the workload's power or in BIST mode | run 16, commit a8035c5 |
+| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches; the shift simulation passes on every chain of the placed netlist | runs 14 and 17 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | `signoff --only coverage`, commit 8131dfc |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | commit 8131dfc |
 | instances | about 52,000 (sizing parameter 48 to 64) | 118,053 after synthesis at 48 entries, 122,261 after the tree and repair | runs 9 and 14 |
