@@ -44,6 +44,7 @@ STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl
 STAGE_3_5_place_dp.odb      := place.tcl
 STAGE_4_1_cts.odb           := route.mk cts.tcl
 STAGE_5_1_grt.odb           := global_route.tcl
+STAGE_5_2_route.odb         := detail_route.mk
 STAGES := $(patsubst STAGE_%,%,$(filter STAGE_%,$(.VARIABLES)))
 
 sources: flow/pin_order.cfg
@@ -81,8 +82,9 @@ flow-cts: flow-place
 flow-grt: flow-cts
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
-flow-route: flow-cts
-	$(ORFS) route
+include flow/detail_route.mk
+flow-route: flow-grt
+	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
 flow-final: flow-route
 	$(ORFS) finish

@@ -5,20 +5,22 @@ patience = 4
 # The workload run gives the activity for power and IR. BIST mode is
 # checked with a second workload, in which all twelve macros run:
 # -D workload=test=bist -D power_mode=bist. The database is the final one
-# unless -D final names an earlier stage.
+# unless -D final names an earlier stage, and the flow variant is the
+# release one (base) unless -D variant names another.
 [vars]
 workload = "test=workload"
 power_mode = "func"
 final = "6_final"
+variant = "base"
 
 [power]
 workload = "$workload"
 mode = "$power_mode"
 
 [files]
-synth = "build/flow/results/asap7/tmon/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tmon/base/$final.odb"
-gds = "build/flow/results/asap7/tmon/base/6_final.gds"
+synth = "build/flow/results/asap7/tmon/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tmon/$variant/$final.odb"
+gds = "build/flow/results/asap7/tmon/$variant/6_final.gds"
 
 # MODES
 [[mode]]

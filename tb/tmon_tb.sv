@@ -532,8 +532,10 @@ module tmon_tb;
     end
   end
 
-  // The scan outputs stay tied low until the chains are stitched
-  always @(posedge clk) if (rst_n && cycle > 2 && scan_out !== 16'h0) tb_error($sformatf("scan_out is %04h", scan_out));
+  // The scan outputs are not judged here. The RTL ties them low, but in the
+  // stitched netlist each carries its chain's last flop, which holds
+  // functional state while scan_en is low. The scan shift simulation checks
+  // the chains on the routed netlist.
 
   // COMMON STEPS
 
