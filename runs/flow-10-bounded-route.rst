@@ -68,3 +68,39 @@ that variant then became ``base``. In that step the Makefile's source check remo
 (floorplan, resize and tree stages), since its source copies were newer than they; the tree database was restored
 from its stage copy, and the other two were made again by their own flow steps, each with the SHA-1 that its first
 log gave (263d6a99eee4 and 720de5a36482).
+
+Worst paths at sign-off
+-----------------------
+
+From the whole sign-off run on run 19 (extracted parasitics, one corner a session). Setup in func mode at SS, the
+worst of all endpoints, through a BUFx24 with fanout 83 that the global-route repair left::
+
+    Startpoint: u_port1.u_rd_table.slot_stale[4]$_SDFF_PN0_ (clocked by clk)
+    Endpoint:   u_port1.u_rd_table.slot_third[6][4]$_DFFE_PP_ (clocked by clk)
+         83   69.1114    0.0239    0.0496    0.8366 ^ place11781/Y (BUFx24_ASAP7_75t_L)
+          1    0.9296    0.0259    0.1841    1.0207 ^ _170063_/Y (AND2x2_ASAP7_75t_R)
+                                             1.4365   data arrival time
+                                             1.4511   data required time
+                                             0.0146   slack (MET)
+
+Hold in func mode at FF is +1.2 ps at u_port0.u_wr_table.u_sram.u_macro/wdata_in[46] (the flow's own report of the
+final database gives the same). Hold in shift mode at SS, the worst of 46 misses::
+
+    Startpoint: u_ring_cdc.req_hold$_SDFFE_PN0P_ (clocked by ring_clk)
+    Endpoint:   u_ring_cdc.u_req_sync.stage$_DFF_P_ (clocked by clk)
+                         0.0167    0.0004    0.0899 ^ u_ring_cdc.req_hold$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+                                             0.1694   data arrival time
+                         0.0185    0.0006    0.3438 ^ u_ring_cdc.u_req_sync.stage$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                             0.3554   data required time
+                                            -0.1859   slack (VIOLATED)
+
+The ring_clk tree reaches its flops about 90 ps after the pin and the clk tree about 340 ps after it. In func,
+capture and BIST modes the two clocks are asynchronous and these paths carry only a maximum delay; in shift mode the
+SDC gives both clocks one 10 ns waveform, so every functional crossing from ring_clk to clk is held to the 250 ps
+between the trees. The chains themselves pass from ring_clk to clk through the lockup latches, whose hold is met
+(+11 ps at FF in shift mode at sign-off, +32 at SS). Not decided here: whether shift mode should time the crossings' functional inputs at all (scan_en
+selects the scan input of every scan flop), or the ring_clk tree should be delayed to meet the clk tree.
+
+Slew after extraction is over the SDC's 0.32 ns on 29 pins at SS, the worst 0.494 ns on
+u_port0.u_wr_table.addr_data[1]$_SDFFE_PN0P_/QN and its load buffer; the flow's repair saw the global router's
+parasitics only.

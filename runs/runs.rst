@@ -26,6 +26,8 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 15   CI with chains stitched (flow-08)       global place     --         --         --         --        --     --          --           --
 16   frozen outline 343.44 um (flow-08)      clock tree       +17.2      0.00       --         --        --     19,295      49.1%        2.37%
 17   run 16, M2 held back (flow-09)          global route     +10.0      0.00       +10.0      0         --     20,290      51.6%        --
+18   run 17 routed, 8 threads (flow-10)      detailed route   --         --         --         0         --     20,290      51.6%        --
+19   run 17 routed, four passes (flow-10)    GDS, sign-off    +14.6      0.00       +1.2       0         71     20,290      51.6%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -53,3 +55,14 @@ two lockup latches, and the second passed every check. Run 16 took the frozen RT
 outline; its timing and area columns are at placement, and its floorplan IR estimate, with seven bump columns, is
 1.93% on VDD and 2.37% on VSS. It was stopped after the clock tree while run 14's detailed route needed the memory,
 and its global route was run afterwards with the new layer adjustments (run 17).
+
+Runs 18 and 19 took run 17's globally routed database through detailed route (record flow-10). Run 18, on eight
+threads with the router's default of 64 passes, ended its first pass with 35,396 markers after an hour and was
+stopped in its second. Run 19 took twelve threads and four passes: 35,396, 3,631, 1,978 and 71 markers in 1 h 47 min,
+then fill, extraction and the GDS. Its timing and hold columns are sign-off's, with extracted parasitics, in func
+mode (setup at SS, hold at FF); its IR column is sign-off's static drop at the workload's power (VSS; VDD 1.41%). The
+whole ``signoff run`` on it, started at 20:14 on the sources of commit 2d29227 with the bench before its correction, failed routing and
+LVS on the route's markers, electrical on slew after extraction, slack on shift-mode hold at 46 crossing inputs, and
+gatesim, power and ir on the bench's check that the scan outputs stay low, which held only for the RTL. With that
+check removed from the bench, gatesim (24 of 24), power and ir passed in a run of their own, and so did power and ir
+in BIST mode (1.39% VDD, 1.59% VSS at 117.8 mW).

@@ -2,11 +2,11 @@
 
 Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three target ports of one NoC quadrant. It passes each link (64-bit data, 40-bit address, 8-bit ID) from the router to its target through register slices, checks every handshake, tracks every open transaction in an SRAM table with per-ID order chains, and times each phase on a timer wheel. A target that breaks the protocol or hangs is cut off within eight cycles, reset, and replaced by an error responder, and the safety controller gets an interrupt with a fault record. Configuration and fault records go through the SoC's register ring, and the twelve 64x64 SRAMs are tested by memory BIST through an IEEE 1149.1 TAP. The block is one flat level, `tmon`, on the ASAP7 kit at 850 MHz.
 
-![Placed layout](runs/tmon_placed.png)
+![Routed layout](runs/tmon_routed.png)
 
-The picture is the frozen outline after the clock tree and global route, run 17 (`runs/runs.rst`): three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge.
+The picture is the routed design of run 19 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same run after placement.
 
-**Status: not signed off.** The first full pass (run 14) has its scan chains stitched and checked, its clock tree built and repaired at both corners, and global route with no overflow and timing met at both corners with the router's parasitics. Its detailed route went from 44,058 markers to 3,225 in three passes of an hour each, mostly on M2, and was stopped, so no GDS, hand-off views or whole `signoff run` exist yet; `signoff/pending` lists what stands open. The RTL and the outline are frozen (below), and the frozen outline has been taken to global route with layer adjustments that move wiring off M2 (run 17). CI's checks pass.
+**Status: not signed off.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route, fill and GDS (run 19), and the whole `signoff run` has been made on it in all four modes at SS, TT and FF. The detailed route was bounded at four passes and left 71 markers, which sign-off's routing and LVS checks find (56 rule items, 9 shorts). Besides those, sign-off fails slew after extraction (29 to 43 pins over 0.32 ns) and hold in shift mode on 46 clock-domain crossing inputs (-186 ps at SS); func, capture and BIST modes meet setup and hold at every corner. `signoff/pending` lists every miss with its figure; the next step is an ECO stage on the routed database for the markers, the slew and the shift-mode hold. CI's checks pass.
 
 ## RTL freeze
 
@@ -23,19 +23,19 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +10.0 ps after global route on the frozen outline, with the router's parasitics and propagated clocks (+10.3 ps in run 14); not yet with extracted parasitics | run 17; run 14, commit cc693c3 |
-| hold at FF | 8 ps uncertainty | +10.0 ps after global route | runs 14 and 17 |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +14.6 ps in func, capture and BIST modes with extracted parasitics (sign-off); +218 ps in shift mode | run 19, sign-off run (commit 2d29227) |
+| hold at FF | 8 ps uncertainty | +1.2 ps in func, capture and BIST modes (an SRAM write-data input); shift mode misses by 126 ps at FF and 186 ps at SS on 46 crossing inputs (`signoff/pending`) | run 19, sign-off run |
 | ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI, run 12 |
 | port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI, run 12 |
 | sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit 8131dfc |
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
-| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core after the tree and repair at global route (47.7% on the earlier 358.02 um core) | run 17, commit a8035c5; run 14 |
-| SLVT share | at most 28% of cells | 666 of 121,265 cells (0.5%) | run 17, global route |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.93% VDD, 2.37% VSS on the frozen outline's floorplan grid with an estimated 50 mW; not yet with the workload's power or in BIST mode | run 16, commit a8035c5 |
-| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches; the shift simulation passes on every chain of the placed netlist | runs 14 and 17 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | `signoff --only coverage`, commit 8131dfc |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | commit 8131dfc |
-| instances | about 52,000 (sizing parameter 48 to 64) | 118,053 after synthesis at 48 entries, 122,261 after the tree and repair | runs 9 and 14 |
+| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 19 |
+| SLVT share | at most 28% of cells | 666 of 121,265 cells (0.5%), final database | run 19 |
+| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's 128.9 mW (TT); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 19, sign-off (power and ir after the bench correction) |
+| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 19 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off run of run 19 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off run of run 19 (bench before the scan_out correction) |
+| instances | about 52,000 (sizing parameter 48 to 64) | 118,492 after synthesis at 48 entries, 121,265 routed (fill and taps aside); sign-off's size check passes | run 19 |
 
 ## Using it
 
@@ -67,6 +67,6 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 ## Known limits
 
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
-- The instance count is more than twice the plan (118,053 after synthesis, 122,261 after the tree and repair at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
+- The instance count is more than twice the plan (118,492 after synthesis, 121,265 routed at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
 - Three mutants survive (numbers 8, 106 and 111 of the draw); as far as the RTL was read, none changes a reachable outcome.
 - CI takes about 25 minutes against an aim of 20.
