@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 19 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same run after placement.
 
-**Status: not signed off.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route, fill and GDS (run 19), and the whole `signoff run` has been made on it in all four modes at SS, TT and FF. The detailed route was bounded at four passes and left 71 markers, which sign-off's routing and LVS checks find (56 rule items, 9 shorts). Besides those, sign-off fails slew after extraction (29 to 43 pins over 0.32 ns) and hold in shift mode on 46 clock-domain crossing inputs (-186 ps at SS); func, capture and BIST modes meet setup and hold at every corner. `signoff/pending` lists every miss with its figure; the next step is an ECO stage on the routed database for the markers, the slew and the shift-mode hold. CI's checks pass.
+**Status: not signed off.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route, fill and GDS (run 19), and the whole `signoff run` has been made on it in all four modes at SS, TT and FF. The detailed route was bounded at four passes and left 71 markers, which sign-off's routing and LVS checks find (56 rule items, 9 shorts). Besides those, sign-off fails slew after extraction (29 to 43 pins over 0.32 ns), port-register clock skew on 2 of 5,260 registers (66.5 ps against 58.8) and hold in shift mode on 46 clock-domain crossing inputs (-186 ps at SS); func, capture and BIST modes meet setup and hold at every corner. `signoff/pending` lists every miss with its figure; the next step is an ECO stage on the routed database for the markers, the slew and the shift-mode hold. CI's checks pass.
 
 ## RTL freeze
 
