@@ -66,3 +66,6 @@ LVS on the route's markers, electrical on slew after extraction, slack on shift-
 gatesim, power and ir on the bench's check that the scan outputs stay low, which held only for the RTL. With that
 check removed from the bench, gatesim (24 of 24), power and ir passed in a run of their own, and so did power and ir
 in BIST mode (1.39% VDD, 1.59% VSS at 117.8 mW).
+The whole run's verdict was SIGNOFF FAIL (20 checks passed; failed: gatesim, routing, power, ir, lvs, slack, clocks,
+electrical), after 2 h 21 min; rtl passed. ``runs/signoff.csv`` holds its main figures, written by that run's
+``signoff run --record``.
