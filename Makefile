@@ -83,23 +83,50 @@ flow-grt: flow-cts
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 include flow/detail_route.mk
+include flow/eco.mk
 flow-route: flow-grt
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
-flow-final: flow-route
-	$(ORFS) finish
+# ECO
+# flow/eco.tcl mends the routed database with extracted parasitics (slew,
+# port registers clocked early, hold and setup) and routes it again, and
+# the flow's finishing stage then writes 6_final and the GDS from it, in a
+# variant of their own. Every result after the route is read from there.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: flow-eco
+flow-eco: flow-route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco.tcl $(SRC_COPY)/flow/eco.mk
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
+flow-final: flow-eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # The scan chains are traced on the final database, which gives the chain
 # description for hand-off.
 HANDOFF  := build/handoff
-SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
 flow-scan: flow-final
 	mkdir -p $(HANDOFF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_chains.tcl RUN_LOG_NAME_STEM=6_scan_chains \
 		CHECK_ODB=$(SCAN_ODB) SCAN_DESCRIPTION=$(CURDIR)/$(HANDOFF)/tmon_scan_chains.txt
 
 # The chain check must fail on a database in which chain 0 ends three
-# flops early and a lockup latch is bypassed.
+# flops early, a lockup latch is bypassed and a scan flop takes its scan
+# enable from test_mode.
 SCAN_BAD_ODB := $(FLOW_RESULTS)/scan_chains_bad.odb
 flow-scan-test: flow-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_chains_bad.tcl RUN_LOG_NAME_STEM=3_8_scan_bad \
@@ -109,6 +136,7 @@ flow-scan-test: flow-place
 	grep -q "^FAIL: 16 chains of .* differ by one flop at most" $(FLOW_LOGS)/3_9_scan_chains_bad.log
 	grep -q "^FAIL: chain 0 .*" $(FLOW_LOGS)/3_9_scan_chains_bad.log
 	grep -q "^FAIL: chain .* without a lockup latch" $(FLOW_LOGS)/3_9_scan_chains_bad.log
+	grep -q "^FAIL: every one of .* scan flops takes SE from scan_en through buffers, 1 not" $(FLOW_LOGS)/3_9_scan_chains_bad.log
 
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics, constraints by mode, pin order, scan chain
@@ -117,16 +145,16 @@ flow-scan-test: flow-place
 .PHONY: handoff
 handoff: flow-final flow-scan
 	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tmon.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/tmon.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tmon.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/tmon.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/tmon.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/tmon.spef
 	for mode in func shift capture bist; do cp constraints/tmon_$$mode.sdc $(HANDOFF)/; done
 	cp flow/pin_order.cfg $(HANDOFF)/tmon_pin_order.cfg
 	awk '/^TAP$$/ { keep = 1 } /^Requests that meet$$/ { keep = 0 } keep' doc/interface.rst > $(HANDOFF)/tmon_tap_instructions.rst
 	grep -q "MBIST_STATUS" $(HANDOFF)/tmon_tap_instructions.rst
 	sed '/set_driving_cell/d' constraints/tmon_func.sdc > $(HANDOFF)/tmon_abstract.sdc
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner CORNERS=$$corner \
 			ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/tmon_abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
 	done
 	rm $(HANDOFF)/tmon_abstract.sdc
@@ -134,20 +162,20 @@ handoff: flow-final flow-scan
 flow-image: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image IMAGE_STAGE=3_place
 	convert $(FLOW_REPORTS)/3_place.png -resize 800x -colors 64 runs/tmon_placed.png
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final
-	convert $(FLOW_REPORTS)/6_final.png -resize 800x -colors 64 runs/tmon_routed.png
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final
+	convert $(FLOW_WORK)/reports/asap7/tmon/$(ECO_VARIANT)/6_final.png -resize 800x -colors 64 runs/tmon_routed.png
 
 flow-paths: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_8_paths PATHS_STAGE=3_place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=6_paths PATHS_STAGE=6_final
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=6_paths PATHS_STAGE=6_final
 
 # The placed design is held to the utilization band of the flow settings,
 # and the final one to 52% within two points.
 flow-check: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan \
 		CHECK_ODB=$(FLOW_RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
-		CHECK_ODB=$(FLOW_RESULTS)/6_final.odb UTILIZATION_TOLERANCE=2
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_ODB=$(ECO_RESULTS)/6_final.odb UTILIZATION_TOLERANCE=2
 
 # CI
 # Synthesis through global placement in its own variant, held to the

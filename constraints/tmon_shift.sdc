@@ -88,3 +88,22 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # done is set, so they are bounded alike.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# SHIFT DATA AT THE RING CROSSING
+# With scan_en at 1 every scan flop (SDFH) takes SI. The Liberty's hold checks on D are
+# conditioned on SE low, but the cell also has a default D check with no condition, which
+# OpenSTA keeps. The D inputs of the core-side scan flops of the ring crossing carry no shift
+# data, so their hold check from ring_clk is cut here; their setup stays timed. The chains cross
+# between the clocks on SI pins and lockup latches, which keep both checks.
+set ring_crossing_d {}
+set core_registers {}
+foreach cell [all_registers -clock clk -cells] { dict set core_registers [get_full_name $cell] 1 }
+foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" u_ring_cdc.*] {
+    if {[dict exists $core_registers [get_full_name $cell]]} {
+        lappend ring_crossing_d [get_pins -of_objects $cell -filter "direction == input && lib_pin_name == D"]
+    }
+}
+if {[llength $ring_crossing_d] > 0} {
+    # Shift data never passes these D pins: hold from ring_clk is cut, setup stays.
+    set_false_path -hold -from [get_clocks ring_clk] -to $ring_crossing_d
+}

@@ -137,6 +137,8 @@ clock         period                       registers
 
 The three clocks are asynchronous in mission and BIST modes. In scan shift ``clk`` and ``ring_clk`` come from one tester clock.
 
+In shift mode the constraints therefore time ``ring_clk`` against ``clk`` as one clock, for the two places where a chain passes from one to the other through a lockup latch. The same timing would also hold the functional crossings from the ring to the core to the core clock's hold, which their trees (about 90 ps of insertion on ``ring_clk`` against 320 ps on ``clk`` at the slow corner) miss by up to 186 ps. With ``scan_en`` at 1 every scan flop takes its scan input, and the Liberty's hold checks on its D input are conditioned on SE low; the cell's default D check, which has no condition, is the one that OpenSTA keeps. The shift constraints cut the hold check from ``ring_clk`` to the D inputs of the crossing's core-side scan flops, and keep their setup. The chain check holds the condition that this rests on: every scan flop takes SE from ``scan_en`` through buffers alone.
+
 Core and ring flip-flops have synchronous resets from their domain's ``tmon_reset_sync``, because no ASAP7 scan flip-flop has an asynchronous reset. The synchronizer asserts asynchronously and releases after two clock edges; in test mode its output is bypassed by the reset pin, so scan controls it. The TAP's flip-flops are not scanned and use asynchronous resets from ``u_rst_tck``, because IEEE 1149.1 requires TRST to act without TCK: a powered-up TAP with a random state and a static TCK could otherwise hold a BIST request that stops the ports.
 
 Clock gates (``tmon_clock_gate``, test enable from ``test_mode``) serve the BIST sequencer and collars, each error responder, the fault records and the configuration registers.
@@ -147,6 +149,17 @@ Clock tree
 The clock enters at the south centre. The tree is built of BUFx12 with clock wires estimated on M5, and its 64 upper nets are routed on the tree builder's non-default rule of double spacing. The register tree of ``clk`` has seven to eight levels and about 380 ps of insertion delay at the slow corner. The clock gates and the 24 SRAM clock pins hang on a separate shallow branch, which the builder balances with the register tree by 51 delay buffers. The plan hung the SRAM clocks on an early tap of the tree, so that useful skew would meet most of their inputs' 50 ps hold. A trial of that on the first full pass made the SRAM clocks late instead, because the taps early enough lay far from the macros (run 14 in the run records), so the SRAM inputs' hold is met by hold buffers like every other path. Most hold buffers sit on scan paths, where a flop's scan input is driven straight from its neighbour's output and the skew between leaves of the tree exceeds the flop's clock-to-output at the fast corner.
 
 After the tree the SDC is read again, so that the port delays follow the tree's mean arrival at the port registers, and setup and hold are repaired at both corners together. The sign-off modes hold ``scan_en`` and ``test_mode`` constant. The flow leaves them free for repair, so that both inputs of every scan flop and reset bypass are repaired, and cuts only the paths from the two pins themselves, which no mode times.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs slew and timing with the global router's estimates. A stage after the route (``flow/eco.tcl``, its own flow variant) times the routed database with parasitics extracted from its wires and mends what the route left:
+
+* a pin over its slew or capacitance limit: its driver takes the next drive strength of its family; a driver that is already the strongest keeps its cell, and its loads are split, in order of position, into groups of at most 24 behind a BUFx12 each;
+* a port register whose clock arrives more than three quarters of the 5% port-skew bound before the port registers' mean at the slow corner: buffers on its clock pin, until it is within half of the bound; its scan input then gets buffers until its hold at the fast corner is over the flow's 10 ps margin;
+* then the new and changed cells are legalized with every other cell locked, the edited nets get global routes, and the design is routed again in detail from the global routes.
+
+The detailed router of this flow does not keep the wires of a database read from disk: it assigns tracks to every net again, so the stage removes every signal wire and routes the whole design, which takes as long as the route stage. Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against the one real miss. The stage therefore makes its edits itself and judges each with the extracted parasitics.
 
 Floorplan
 ---------

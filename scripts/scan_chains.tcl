@@ -1,8 +1,8 @@
 # Traces every scan chain of CHECK_ODB from its scan_in port to its
 # scan_out port, writes the chain description to SCAN_DESCRIPTION, and
 # fails unless the chains hold every scan flop once, differ by one flop at
-# most, change clock only through a lockup latch and end on no
-# synchronizer's first stage.
+# most, change clock only through a lockup latch, end on no synchronizer's
+# first stage and take their scan enable from scan_en.
 source $::env(TMON_FLOW)/scan_procs.tcl
 
 source $::env(TMON_ROOT)/scripts/verdict.tcl
@@ -145,6 +145,37 @@ dict for {name clock_name} $scan_flops {
   }
 }
 verdict [expr {[llength $missing] == 0}] "every one of [dict size $scan_flops] scan flops is on a chain, [llength $missing] missing [lrange $missing 0 2]"
+
+# SCAN ENABLE
+# Shift mode holds scan_en at 1 by case analysis, and its constraints cut
+# the hold check of the D inputs of the ring crossing's core-side flops,
+# which carry no shift data. Both hold only if every scan flop's SE follows
+# scan_en through buffers alone.
+set enable_nets [dict create]
+set bterm [$block findBTerm scan_en]
+set pending [expr {$bterm eq "NULL" || [$bterm getNet] eq "NULL" ? {} : [list [$bterm getNet]]}]
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if { [dict exists $enable_nets [$net getName]] } {
+    continue
+  }
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set free_enable {}
+dict for {name clock_name} $scan_flops {
+  set net [[[$block findInst $name] findITerm SE] getNet]
+  if { $net eq "NULL" || ![dict exists $enable_nets [$net getName]] } {
+    lappend free_enable $name
+  }
+}
+verdict [expr {[llength $free_enable] == 0}] "every one of [dict size $scan_flops] scan flops takes SE from scan_en through buffers, [llength $free_enable] not [lrange $free_enable 0 2]"
 
 # Only the TAP's own flops, on tck, and the core and ring reset
 # synchronizers, which need an asynchronous reset that no scan flop has

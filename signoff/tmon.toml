@@ -5,20 +5,21 @@ patience = 4
 # The workload run gives the activity for power and IR. BIST mode is
 # checked with a second workload, in which all twelve macros run:
 # -D workload=test=bist -D power_mode=bist. The database is the final one
-# unless -D final names an earlier stage, and the flow variant is the
-# release one (base) unless -D variant names another.
+# unless -D final names an earlier stage. The netlist from synthesis is
+# the release variant's (base); the database and GDS are the ECO stage's
+# (variant eco) unless -D variant names another.
 [vars]
 workload = "test=workload"
 power_mode = "func"
 final = "6_final"
-variant = "base"
+variant = "eco"
 
 [power]
 workload = "$workload"
 mode = "$power_mode"
 
 [files]
-synth = "build/flow/results/asap7/tmon/$variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/tmon/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tmon/$variant/$final.odb"
 gds = "build/flow/results/asap7/tmon/$variant/6_final.gds"
 

@@ -1,5 +1,6 @@
-# Breaks the scan chains of CHECK_ODB in two ways and writes BAD_ODB:
-# chain 0 ends three flops early, and one lockup latch is bypassed.
+# Breaks the scan chains of CHECK_ODB in three ways and writes BAD_ODB:
+# chain 0 ends three flops early, one lockup latch is bypassed, and one
+# scan flop takes its scan enable from test_mode.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -51,5 +52,11 @@ foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
   }
 }
 odb::dbInst_destroy $latch
+
+# A SCAN ENABLE FROM test_mode
+set flop [chain_source [$out getNet]]
+set enable [$flop findITerm SE]
+$enable disconnect
+$enable connect [[$block findBTerm test_mode] getNet]
 
 write_db $::env(BAD_ODB)
