@@ -84,6 +84,7 @@ flow-grt: flow-cts
 
 include flow/detail_route.mk
 include flow/eco.mk
+include flow/eco_hold.mk
 flow-route: flow-grt
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
@@ -91,7 +92,8 @@ flow-route: flow-grt
 # flow/eco.tcl mends the routed database with extracted parasitics (slew,
 # port registers clocked early, hold and setup) and routes it again, and
 # the flow's finishing stage then writes 6_final and the GDS from it, in a
-# variant of their own. Every result after the route is read from there.
+# variant of their own, after flow/eco_hold.tcl has mended what hold the
+# new wires took by threshold-voltage swaps. Every result after the route is read from there.
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -108,8 +110,10 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco.tcl
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_hold.tcl $(SRC_COPY)/flow/eco_hold.mk
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+		PRE_FINAL_REPORT_TCL=$(CURDIR)/$(SRC_COPY)/flow/eco_hold.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
 	$(ECO_ORFS) do-gds
 
 flow-final: flow-eco
