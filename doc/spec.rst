@@ -156,11 +156,12 @@ ECO on the routed database
 The flow repairs slew and timing with the global router's estimates. A stage after the route (``flow/eco.tcl``, its own flow variant) times the routed database with parasitics extracted from its wires and mends what the route left:
 
 * a pin over its slew or capacitance limit: its driver takes the next drive strength of its family; a driver that is already the strongest keeps its cell, and its loads are split, in order of position, into groups of at most 24 behind a BUFx12 each;
+* a scan port stitched straight to a flop (the chains are stitched after the flow buffers its ports): a BUFx4 at the port; ``scan_en`` and ``test_mode``, which every mode holds constant, keep the flow's buffer tree;
 * a port register whose clock arrives more than three quarters of the 5% port-skew bound before the port registers' mean at the slow corner: buffers on its clock pin, until it is within half of the bound; its scan input then gets buffers until its hold at the fast corner is over the flow's 10 ps margin;
 * then the new and changed cells are legalized with every other cell locked, the edited nets get global routes, and the design is routed again in detail from the global routes;
 * after fill, the finishing stage of the same variant extracts again (``flow/eco_hold.tcl``) and gives one cell on the path of each hold endpoint under 3 ps at the fast corner the next slower threshold voltage (SLVT to LVT, LVT to RVT), nearest the endpoint first, as long as the worst setup at the slow corner stays over 10 ps. The flavors of an ASAP7 cell share their layout and pins (only the threshold-voltage layers differ), so the wires stay.
 
-The detailed router of this flow does not keep the wires of a database read from disk: it assigns tracks to every net again, so the stage removes every signal wire and routes the whole design, which takes as long as the route stage. Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against the one real miss. The stage therefore makes its edits itself and judges each with the extracted parasitics.
+The detailed router of this flow does not keep the wires of a database read from disk: it assigns tracks to every net again, so the stage removes every signal wire and routes the whole design, which takes as long as the route stage. Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against the one real miss. The stage therefore makes its edits itself and judges each with the extracted parasitics. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the stage writes its database before its last extraction, and the finishing stage reads that extraction rather than extracting again.
 
 Floorplan
 ---------

@@ -4,8 +4,9 @@
 #   1. slew and capacitance, which the flow repaired only on the global
 #      router's estimates: the driver of each pin over its limit takes the
 #      next drive strength;
-#   2. port registers whose clock arrives far before the mean of the port
-#      registers: buffers on the clock pin of each;
+#   2. scan ports stitched to a flop with no buffer between: a buffer at
+#      each; port registers whose clock arrives far before the mean of the
+#      port registers: buffers on the clock pin of each;
 #   3. the hold of the scan inputs of those registers, which their later
 #      clock shortens: delay buffers on the scan input;
 #   4. the router's remaining markers: new and resized cells are legalized
@@ -282,6 +283,41 @@ foreach inst $strongest {
   puts "ECO [$inst getName]: [llength $loads] loads split into $groups groups"
 }
 
+# 1c. PORT BUFFERS
+# Every signal port that switches meets a buffer: an input whose net
+# reaches a cell other than a buffer gets one behind it, and an output
+# driven by a cell other than a buffer gets one in front of it. The scan
+# ports, which the chains are stitched to after the flow buffered its
+# ports, are the ones that need it. scan_en and test_mode, which every
+# sign-off mode holds constant and which fan out to every scan flop
+# through the flow's own buffer tree, are left as they are.
+proc is_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+       || [lsearch -exact {scan_en test_mode} [$bterm getName]] >= 0 } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![is_buffer [$iterm getInst]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  incr port_buffers
+  # The database keeps bus brackets escaped, as the pattern needs.
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  puts "ECO port buffer at [$bterm getName]"
+}
+puts "ECO port buffers: $port_buffers"
+
 # 2. PORT REGISTERS CLOCKED EARLY
 # Sign-off holds the port registers of clk to 5% of the period around
 # their mean arrival at every corner. A register over three quarters of
@@ -397,7 +433,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract after
-eco_report after
+# The database is written before the extraction, which re-encodes every
+# wire as a path and drops the router's patches (the small M2 shapes that
+# give vias their enclosure). The finishing stage reads this extraction
+# (eco_after.spef) rather than extracting again.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+eco_extract after
+eco_report after

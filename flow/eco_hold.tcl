@@ -2,18 +2,20 @@
 # Sourced by the finishing stage of the ECO variant before its report
 # (PRE_FINAL_REPORT_TCL), on the routed and filled database. The ECO's
 # route moves wires, and with them a few picoseconds of hold. Each endpoint
-# whose hold slack at the fast corner, with parasitics extracted from the
-# wires, is under ECO_HOLD_MARGIN gets the next slower threshold voltage
-# (SLVT to LVT, LVT to RVT) on one cell of its path, the one nearest the
-# endpoint first and the launching register last. The flavors of a cell
-# share their layout and pins, so the wires stay as they are. A swap that
-# takes the worst setup slack at the slow corner under ECO_SETUP_FLOOR is
-# undone. Up to ECO_HOLD_SWAPS swaps.
+# whose hold slack at the fast corner is under ECO_HOLD_MARGIN gets the
+# next slower threshold voltage (SLVT to LVT, LVT to RVT) on one cell of
+# its path, the one nearest the endpoint first and the launching register
+# last. The flavors of a cell share their layout and pins, so the wires
+# stay as they are. A swap that takes the worst setup slack at the slow
+# corner under ECO_SETUP_FLOOR is undone. Up to ECO_HOLD_SWAPS swaps.
+# The parasitics are the ECO stage's extraction of the same wires
+# (eco_after.spef): an extraction here would re-encode the wires and drop
+# the router's patches from the database that the report then writes.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_hold_spef $::env(OBJECTS_DIR)/eco_hold.spef
-write_spef $eco_hold_spef
+set eco_hold_spef $::env(OBJECTS_DIR)/eco_after.spef
+if { ![file exists $eco_hold_spef] } {
+  error "ECO hold: no extraction of the routed wires at $eco_hold_spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_hold_spef
 }
