@@ -28,7 +28,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 17   run 16, M2 held back (flow-09)          global route     +10.0      0.00       +10.0      0         --     20,290      51.6%        --
 18   run 17 routed, 8 threads (flow-10)      detailed route   --         --         --         0         --     20,290      51.6%        --
 19   run 17 routed, four passes (flow-10)    GDS, sign-off    +14.6      0.00       +1.2       0         71     20,290      51.6%        1.62%
-20   run 19 through the ECO (flow-11)        GDS, sign-off    +26.5      0.00       +3.1       0         0      --          51.6%        --
+20   run 19 through the ECO (flow-11)        GDS, sign-off    +26.5      0.00       +3.1       0         0      --          51.6%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -78,4 +78,5 @@ registers, two on each of their scan inputs, and the whole design routed again i
 sign-off's (setup at SS, hold at FF, every mode); its DRC column is the router's. Sign-off on it (every layout, timing
 and power check and the gate-level simulation, not rtl, mutants, coverage or bench) passed every setup, hold, slew and
 capacitance item, and failed drc and lvs on the router's patches, which the stage's last extraction had dropped before
-it wrote the database, and electrical on 11 scan ports without a buffer. Its area and IR columns were not read.
+it wrote the database, and electrical on 11 scan ports without a buffer. Its IR column is sign-off's (VSS; VDD
+1.41%), as on run 19; its area column was not read.

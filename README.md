@@ -31,7 +31,7 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
 | utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 20 |
 | SLVT share | at most 28% of cells | 666 of 121,277 cells (0.5%), final database | run 20 |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's 128.9 mW (TT); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 19, sign-off (power and ir after the bench correction) |
+| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT) on run 20, as on run 19 at 128.9 mW; in BIST mode (run 19) with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | runs 19 and 20, sign-off |
 | scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 20 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off run of run 19 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off run of run 19 (bench before the scan_out correction) |
