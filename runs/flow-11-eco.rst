@@ -115,8 +115,8 @@ Sign-off on run 20
 run 19, on the same RTL), mutants, coverage or bench (on the same RTL and bench as CI's last run), on 14 cores
 (``--out build/signoff/eco``):
 
-- passed: size, placement, structure, design, grid, equiv, gatesim (24 of 24), macros, crossings, power, parasitics,
-  corners, and every timing item of slack: setup and hold in func, shift, capture and bist at SS, TT and FF (90 of 91
+- passed: size, placement, structure, design, grid, equiv, gatesim (24 of 24), macros, crossings, power, ir (1.41% on
+  VDD, 1.62% on VSS, as on run 19), parasitics, corners, and every timing item of slack: setup and hold in func, shift, capture and bist at SS, TT and FF (90 of 91
   items; the 91st says that the pending row for slack has nothing left under it);
 - electrical: every slew, capacitance and fanout item passed; port_buffers failed, as on run 19, where it was not
   listed in the pending rows: 11 ports meet logic with no buffer (run 19: 12), all scan ports, which the chains are
