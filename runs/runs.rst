@@ -29,6 +29,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 18   run 17 routed, 8 threads (flow-10)      detailed route   --         --         --         0         --     20,290      51.6%        --
 19   run 17 routed, four passes (flow-10)    GDS, sign-off    +14.6      0.00       +1.2       0         71     20,290      51.6%        1.62%
 20   run 19 through the ECO (flow-11)        GDS, sign-off    +26.5      0.00       +3.1       0         0      --          51.6%        1.62%
+21   run 19 through the ECO again (flow-12)  GDS, sign-off    +29.9      0.00       +3.0       0         0      --          51.6%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -80,3 +81,10 @@ and power check and the gate-level simulation, not rtl, mutants, coverage or ben
 capacitance item, and failed drc and lvs on the router's patches, which the stage's last extraction had dropped before
 it wrote the database, and electrical on 11 scan ports without a buffer. Its IR column is sign-off's (VSS; VDD
 1.41%), as on run 19; its area column was not read.
+
+Run 21 took run 19's routed database through the ECO stage again (record flow-12), after the stage was changed to
+write its database before its last extraction and to buffer the scan ports that met a flop directly (12). The route
+was clean after seven passes in 1 h 36 min, and the finishing stage made six threshold-voltage swaps for hold. Its
+timing, hold and IR columns are sign-off's (setup at SS, hold at FF, every mode; IR on VSS, VDD 1.41%); its DRC column
+is the router's; its area column was not read. The whole sign-off run on it (``signoff run --record``, every check,
+all four modes) gave SIGNOFF PASS; ``runs/signoff.csv`` holds its main figures.

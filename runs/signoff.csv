@@ -1,15 +1,16 @@
 name,figure,value
 tmon,bench_cycles,5178
 tmon,bench_sustained_pct,100
-tmon,cell_area_um2,17483
+tmon,cell_area_um2,17485.7
 tmon,core_area_um2,39317
 tmon,die_area_um2,41313.9
-tmon,excepted_endpoints,65972
-tmon,exceptions,52
-tmon,hold_slack_ns,-0.18595
+tmon,excepted_endpoints,66018
+tmon,exceptions,53
+tmon,hold_slack_ns,0.003027
 tmon,max_delays_ns,1.176
 tmon,period_ns,1.176
-tmon,setup_slack_ns,0.014578
+tmon,power_mw,128.906
+tmon,setup_slack_ns,0.02992
 tmon,synth_cells,118480
 tmon,timed_endpoints,171574
-tmon,wire_length_um,644611
+tmon,wire_length_um,644609

@@ -4,9 +4,9 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 ![Routed layout](runs/tmon_routed.png)
 
-The picture is the routed design of run 20 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 and 20 started from (run 16).
+The picture is the routed design of run 21 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
 
-**Status: not signed off.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route (run 19), and then through an ECO stage on the routed database (run 20, `flow/eco.tcl`): slew repaired with extracted parasitics, buffers on the clock pins of the two port registers that were clocked early, the whole design routed again in detail to no router marker, and hold mended by threshold-voltage swaps. Shift mode now cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. Sign-off on run 20 (every layout, timing and power check and the gate-level simulation; not rtl, mutants, coverage or bench) passed every setup and hold item in all four modes at SS, TT and FF (+26.5 ps setup at SS, +3.1 ps hold at FF) and every slew and capacitance item. It failed drc and lvs, because the stage wrote its database after an extraction that dropped the router's patches (26,644 via-enclosure markers on M2), and electrical on 11 scan ports without a port buffer, a miss that run 19 had too. The stage now writes its database first and buffers those ports; it must run again (about 2 h 10 min), and then `make signoff` from a clean checkout. `signoff/pending` lists every miss with its figure. CI's checks pass.
+**Status: SIGNOFF PASS on run 21.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route (run 19), and then through an ECO stage on the routed database (run 21, `flow/eco.tcl`): slew repaired with extracted parasitics, buffers at the scan ports and on the clock pins of the two port registers that were clocked early, the whole design routed again in detail to no router marker, and hold mended by threshold-voltage swaps. The whole `signoff run signoff/tmon.toml` on it, every check in func, shift, capture and bist, gave SIGNOFF PASS (`build/signoff/tmon`, figures in `runs/signoff.csv`; record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. Run 21 was built stage by stage from committed files in one working tree; `make signoff` from a clean checkout has reproduced run 19's placed and globally routed databases byte for byte, and its detailed route, ECO stage and sign-off run are still to be run (the one row in `signoff/pending`). CI's checks pass.
 
 ## RTL freeze
 
@@ -23,19 +23,19 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +26.5 ps in func, capture and BIST modes with extracted parasitics (sign-off); +223 ps in shift mode | run 20, sign-off (`build/signoff/eco`, commit f3a1572) |
-| hold at FF | 8 ps uncertainty | +3.1 ps in every mode (an SRAM write-mask input); +9.6 ps at TT, +15.4 ps at SS | run 20, sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +29.9 ps in func, capture and BIST modes with extracted parasitics (sign-off); +221.8 ps in shift mode | run 21, sign-off (`build/signoff/tmon`, commit d653340) |
+| hold at FF | 8 ps uncertainty | +3.0 ps in every mode (an SRAM write-data input); +9.8 ps at TT, +12.8 ps at SS | run 21, sign-off |
 | ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI, run 12 |
 | port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI, run 12 |
 | sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit 8131dfc |
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
-| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 20 |
-| SLVT share | at most 28% of cells | 666 of 121,277 cells (0.5%), final database | run 20 |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT) on run 20, as on run 19 at 128.9 mW; in BIST mode (run 19) with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | runs 19 and 20, sign-off |
-| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 20 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.3% of branches | sign-off run of run 19 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off run of run 19 (bench before the scan_out correction) |
-| instances | about 52,000 (sizing parameter 48 to 64) | 118,492 after synthesis at 48 entries, 121,265 routed (fill and taps aside); sign-off's size check passes | run 19 |
+| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 21 |
+| SLVT share | at most 28% of cells | 666 of 121,288 cells (0.5%), final database | run 21 |
+| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT, 128.9 mW); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 21, sign-off and `make signoff-bist-ir` |
+| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 21 |
+| coverage | 90% of lines and branches | 99.92% of lines, 99.28% of branches | sign-off run of run 21 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off run of run 21 |
+| instances | about 52,000 (sizing parameter 48 to 64) | 118,480 after synthesis at 48 entries (sign-off's count), 121,288 in the final database (the SLVT check's count); sign-off's size check passes | run 21 |
 
 ## Using it
 
@@ -62,12 +62,16 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - `doc/design_review.rst`: review and model findings with the tests that cover them
 - `doc/models.rst`: the protocol models and what they found
 - `runs/`: the runs table and a record of each run that decided something
-- `signoff/pending`: every sign-off item that is not met, with its figure
+- `signoff/pending`: every sign-off item that is not met, with its figure, and the project's own open release step
 
 ## Known limits
 
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
-- The instance count is more than twice the plan (118,492 after synthesis, 121,265 routed at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
+- The instance count is more than twice the plan (118,480 after synthesis, 121,288 in the final database at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
 - Three mutants survive (numbers 8, 106 and 111 of the draw); as far as the RTL was read, none changes a reachable outcome.
 - CI takes about 25 minutes against an aim of 20.
-- The ECO stage routes the whole design again (about 1 h 45 min), because the detailed router assigns tracks to every net of a database read from disk; and it makes its own edits, because the resizer times a database read from disk with no wires. Both are described in the specification, section "ECO on the routed database", and in record flow-11.
+- The ECO stage routes the whole design again (about 1 h 36 min on run 21), because the detailed router assigns tracks to every net of a database read from disk; and it makes its own edits, because the resizer times a database read from disk with no wires. Both are described in the specification, section "ECO on the routed database", and in records flow-11 and flow-12.
+- The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
+- Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
+- Hold at the fast corner has 3.0 ps of slack on run 21, at SRAM write-data inputs; the finishing stage's threshold-voltage swaps aim at 3 ps.
+- `make signoff` from a clean checkout has not yet run to its end (see Status).
