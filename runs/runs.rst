@@ -30,6 +30,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 19   run 17 routed, four passes (flow-10)    GDS, sign-off    +14.6      0.00       +1.2       0         71     20,290      51.6%        1.62%
 20   run 19 through the ECO (flow-11)        GDS, sign-off    +26.5      0.00       +3.1       0         0      --          51.6%        1.62%
 21   run 19 through the ECO again (flow-12)  GDS, sign-off    +29.9      0.00       +3.0       0         0      --          51.6%        1.62%
+22   CI, early check beside the rest         global place     --         --         --         --        --     --          --           --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -88,3 +89,12 @@ was clean after seven passes in 1 h 36 min, and the finishing stage made six thr
 timing, hold and IR columns are sign-off's (setup at SS, hold at FF, every mode; IR on VSS, VDD 1.41%); its DRC column
 is the router's; its area column was not read. The whole sign-off run on it (``signoff run --record``, every check,
 all four modes) gave SIGNOFF PASS; ``runs/signoff.csv`` holds its main figures.
+
+Run 22 ran ``.ci/run`` from a fresh clone of commit ddd7ba4 with the CI targets changed so that the early sign-off
+check starts as soon as the flow has placed the design, beside the functional checks, on ten threads instead of eight;
+before, it waited for the functional checks to end. HOME was an empty folder, and the clean-checkout flow of run 23
+was running beside it (load 3 to 7 on 15 cores). Every check passed, and the whole run took 1,127 s (18 min 47 s),
+where the last CI run with the old order took 1,416 s. By the files' times, the functional checks ended after 15
+minutes, the flow reached global placement after 11, and the early check, which then ran for about seven and a half
+minutes, ended last.
+

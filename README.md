@@ -43,7 +43,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run signoff/tmon.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains), then `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs: `signoff run signoff/tmon.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains) and, as soon as the placed database exists, `signoff run --early` on it (18 min 47 s from a fresh clone, run 22) |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, the whole sign-off run in all four modes, IR in BIST mode, and the project's own checks (several hours) |
 | `make flow` | synthesis to GDS with the static IR estimate, worst paths, layout pictures, floorplan, utilization and SLVT check and the scan chain check; the GDS comes from the ECO stage after the route (`make flow-eco`, variant `eco`, about 2 h) |
 | `make handoff` | GDS, LEF abstract, Liberty at both corners, netlist, SPEF, SDC by mode, pin order, scan chain description and TAP instruction list in `build/handoff` |
@@ -69,7 +69,6 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
 - The instance count is more than twice the plan (118,480 after synthesis, 121,288 in the final database at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
 - Three mutants survive (numbers 8, 106 and 111 of the draw); as far as the RTL was read, none changes a reachable outcome.
-- CI takes about 25 minutes against an aim of 20.
 - The ECO stage routes the whole design again (about 1 h 36 min on run 21), because the detailed router assigns tracks to every net of a database read from disk; and it makes its own edits, because the resizer times a database read from disk with no wires. Both are described in the specification, section "ECO on the routed database", and in records flow-11 and flow-12.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
