@@ -163,11 +163,13 @@ handoff: flow-final flow-scan
 	done
 	rm $(HANDOFF)/tmon_abstract.sdc
 
+# The committed pictures carry no date, so a rebuild that draws the same
+# layout leaves them as they are.
 flow-image: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_6_image IMAGE_STAGE=3_place
-	convert $(FLOW_REPORTS)/3_place.png -resize 800x -colors 64 runs/tmon_placed.png
+	convert $(FLOW_REPORTS)/3_place.png -resize 800x -colors 64 -define png:exclude-chunks=date,time runs/tmon_placed.png
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image IMAGE_STAGE=6_final
-	convert $(FLOW_WORK)/reports/asap7/tmon/$(ECO_VARIANT)/6_final.png -resize 800x -colors 64 runs/tmon_routed.png
+	convert $(FLOW_WORK)/reports/asap7/tmon/$(ECO_VARIANT)/6_final.png -resize 800x -colors 64 -define png:exclude-chunks=date,time runs/tmon_routed.png
 
 flow-paths: flow-place flow-final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/paths.tcl RUN_LOG_NAME_STEM=3_8_paths PATHS_STAGE=3_place
