@@ -31,6 +31,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 20   run 19 through the ECO (flow-11)        GDS, sign-off    +26.5      0.00       +3.1       0         0      --          51.6%        1.62%
 21   run 19 through the ECO again (flow-12)  GDS, sign-off    +29.9      0.00       +3.0       0         0      --          51.6%        1.62%
 22   CI, early check beside the rest         global place     --         --         --         --        --     --          --           --
+23   clean checkout, new machine (flow-13)   GDS, own checks  +29.9      0.00       +3.0       0         0      --          51.6%        1.59%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -97,4 +98,11 @@ was running beside it (load 3 to 7 on 15 cores). Every check passed, and the who
 where the last CI run with the old order took 1,416 s. By the files' times, the functional checks ended after 15
 minutes, the flow reached global placement after 11, and the early check, which then ran for about seven and a half
 minutes, ended last.
+
+Run 23 ran the flow and hand-off half of ``make signoff`` (``make -k flow handoff``) on a new machine, in a fresh
+clone of commit ddd7ba4 with an empty build folder, then IR in BIST mode, the four-state reset simulation and the scan
+shift simulation (record flow-13). Every figure that the flow's logs give matches runs 19 and 21, stage by stage. Its
+timing and hold columns are the flow's finishing stage's (extracted parasitics, the flow's constraints), its DRC
+column the router's, and its IR column sign-off's in BIST mode (``make signoff-bist-ir``). The whole sign-off run was
+not run on it.
 

@@ -4,9 +4,9 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 ![Routed layout](runs/tmon_routed.png)
 
-The picture is the routed design of run 21 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
+The picture is the routed design of run 21 (`runs/runs.rst`), as drawn again from run 23's clean rebuild with the same pixels, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
 
-**Status: SIGNOFF PASS on run 21.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route (run 19), and then through an ECO stage on the routed database (run 21, `flow/eco.tcl`): slew repaired with extracted parasitics, buffers at the scan ports and on the clock pins of the two port registers that were clocked early, the whole design routed again in detail to no router marker, and hold mended by threshold-voltage swaps. The whole `signoff run signoff/tmon.toml` on it, every check in func, shift, capture and bist, gave SIGNOFF PASS (`build/signoff/tmon`, figures in `runs/signoff.csv`; record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. Run 21 was built stage by stage from committed files in one working tree; `make signoff` from a clean checkout has reproduced run 19's placed and globally routed databases byte for byte, and its detailed route, ECO stage and sign-off run are still to be run (the one row in `signoff/pending`). CI's checks pass.
+**Status: SIGNOFF PASS on run 21.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route (run 19), and then through an ECO stage on the routed database (run 21, `flow/eco.tcl`): slew repaired with extracted parasitics, buffers at the scan ports and on the clock pins of the two port registers that were clocked early, the whole design routed again in detail to no router marker, and hold mended by threshold-voltage swaps. The whole `signoff run signoff/tmon.toml` on it, every check in func, shift, capture and bist, gave SIGNOFF PASS (`build/signoff/tmon`, figures in `runs/signoff.csv`; record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. Run 21 was built stage by stage from committed files in one working tree. On a new machine with an empty build folder, a fresh clone ran the flow and hand-off half of `make signoff` (`make -k flow handoff`, 5 h 43 min) and its own checks, IR in BIST mode, the four-state reset simulation and the scan shift simulation (run 23, record flow-13): every stage gave run 21's figures (router markers pass by pass, the ECO's edits, 644,608 um of wire, the six hold swaps, +29.9 ps and +3.03 ps, 666 SLVT cells, 51.6%) and the layout pictures are pixel for pixel run 21's. The whole sign-off run has not yet been run on that build (the one row in `signoff/pending`). CI's checks pass (run 22).
 
 ## RTL freeze
 
@@ -73,4 +73,4 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
 - Hold at the fast corner has 3.0 ps of slack on run 21, at SRAM write-data inputs; the finishing stage's threshold-voltage swaps aim at 3 ps.
-- `make signoff` from a clean checkout has not yet run to its end (see Status).
+- `make signoff` from a clean checkout has not yet run to its end: its whole sign-off run, about 2 h 30 min after 5 h 43 min of flow, has not been run on a clean build (see Status).
