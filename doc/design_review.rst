@@ -143,3 +143,35 @@ The protocol models (``doc/models.rst``) found three faults in the plan before t
      - medium
      - An allocation that becomes the head or second entry takes its length from the request, and a fetch of an entry written in the previous cycle takes it from the store register.
      - ``test=corners``; pipeline model
+
+Mutation survivors
+------------------
+
+Three mutants of the sign-off check's default draw survived the bench. Each is answered below by a bench run that kills it or by a proof that it changes no outcome, or it stays open with the reason. The proofs run with ``make mutant-proofs``, and ``make mutant-proofs-test`` shows each of them failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 28 26 18
+
+   * - mutant
+     - module
+     - change
+     - outcome
+     - covered by
+   * - 8
+     - ``tmon_timer_wheel`` (``u_port1.u_wr_wheel``)
+     - ``~|armed`` stuck at 0 in ``idle``, so the owed count no longer restarts from zero while nothing is armed
+     - Open. It changes the owed count only through the reconnection fault described below, where the unmutated design also breaks the interface.
+     - ``make reconnect-race``, which fails on the frozen RTL
+   * - 106
+     - ``tmon_timer_wheel`` (``u_port0.u_wr_wheel``)
+     - ``arm_go`` inverted in ``clear_go``, so a slot is never cleared after it is read
+     - Killed. A write that the responder answers one wheel turn after its timeout, with RECONNECT already waiting, expires a second time and the port stays severed.
+     - ``test=sever`` (port 0)
+   * - 111
+     - ``tmon_mbist_collar`` (``u_port2.u_rd_table.u_sram.u_collar``)
+     - ``write_behind`` stuck at 0 in ``advance``
+     - Proved harmless. The sequencer never sends a write behind with an address advance, and for every other step the changed collar matches the original.
+     - ``mutant-proofs`` (proofs ``bist_step`` and ``collar_advance``)
+
+Mutant 8 led to a fault in the port. A request that leaves its input slice in the cycle of reconnection is allocated as on a severed port, so it is not passed to the target, but the port connects and the error responder stops. A read taken in that cycle is never answered. A write's W beats reach the target without their AW, and the responder marks the entry issued and complete in its last active cycle, so a B of that ID from the target is taken while the wheel has nothing armed. That is the only way found in which the mutant changes the owed count. The run ``make reconnect-race`` shows the fault on port 1. It issues a read, and then a write, at each of nine cycles around the one that brings the request to the slice output in the cycle of reconnection. It fails on the frozen RTL and stays failing until the port is fixed. The read is never answered, and the write's two W beats reach the target without their AW, so the port is severed again with ``TIMEOUT_B`` 286 cycles after it reconnected. The run is not one of the bench runs, so sign-off neither runs nor counts it. Allocation should wait in the cycle of reconnection, and mutant 8 should then be analysed again. With allocation held in that cycle on a copy of the port, the run passes and so do the twelve bench runs.

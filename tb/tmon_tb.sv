@@ -1602,12 +1602,63 @@ module tmon_tb;
       tb_error($sformatf("port %0d: W paused after %0d beats, wanted %0d", p, router_count(p, "w") - base, beats));
   endtask
 
+  // The responder answers the last open write in the cycle that the wheel reads its due slot again, with
+  // RECONNECT already waiting. That slot was cleared after the first expiry, so the port must reconnect with
+  // no second timeout. The writes of the first ID hold the lower ID slot and are answered first, two cycles
+  // apart, which sets the moment.
+  task automatic late_answer_case(int p, int budget, int ahead, int hold);
+    ax_t    first;
+    ax_t    late;
+    longint start;
+    longint deadline;
+    tb_note($sformatf("case write answered a wheel turn after its timeout on port %0d, %0d ahead, held %0d",
+                      p, ahead, hold));
+    reg_write(port_reg(p, REG_CTRL), 32'h1);
+    `TARGET(p, b_stop = 1)
+    `TARGET(p, w_accept_limit = target_count(p, "w") + 1)
+    first = make_ax(8'h30, rnd_addr(), 8'h0);
+    late = make_ax(8'h31, rnd_addr(), 8'h0);
+    u_ref.announce(p, KIND_TIMEOUT_B, cycle, cycle + 100000, first.id, 1, 1'b1, first.addr);
+    `ROUTER(p, push_write(first))
+    `ROUTER(p, push_write(late))
+    for (int i = 0; i < ahead; i++) `ROUTER(p, push_write(make_ax(first.id, rnd_addr(), 8'h0)))
+    wait_for(p, "wlast_taken", 100, start);
+    wait_cycles(hold);
+    `TARGET(p, w_accept_limit = -1)
+    u_ref.announce(p, KIND_TIMEOUT_B, start + budget - 1, start + budget + 2 + 4 + 8 + 1, first.id, 1, 1'b1,
+                   first.addr);
+    wait_severed(p, budget + 20);
+
+    deadline = cycle + 1000;
+    while (fault_severed[p] && cycle < deadline) @(posedge clk);
+    if (fault_severed[p])
+      tb_error($sformatf("port %0d still severed after its tables emptied (%0d ahead, held %0d)", p, ahead, hold));
+    wait_idle(p, 1000, "write answered a wheel turn late");
+    reg_expect(port_reg(p, REG_FAULT_INFO), 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'(1 << p));
+    target_defaults(p);
+  endtask
+
   task automatic test_sever();
     logic [31:0] value;
     longint      start;
     longint      deadline;
     ax_t         request;
     watchdog_cycles = 60000;
+
+    // Port 0: writes answered a wheel turn after their timeout at PRESCALE 0, with the moment the tables
+    // empty swept over six cycles
+    router_defaults(0);
+    target_defaults(0);
+    set_budgets(0, 0, 16, 1, 40, 0);
+    reg_write(port_reg(0, REG_TGT_RST_LEN), 32'd1);
+    for (int ahead = 28; ahead <= 30; ahead++) begin
+      late_answer_case(0, 40, ahead, 0);
+      late_answer_case(0, 40, ahead, 1);
+    end
+    set_budgets(0, 4, 16, 1, 16, 1);
+    reg_write(port_reg(0, REG_TGT_RST_LEN), 32'h40);
+    prove_port(0, "writes answered a wheel turn late");
 
     // Port 1: forced sever with reads part delivered and a write part written
     tb_note("forced sever with open reads and writes");
