@@ -40,9 +40,9 @@ SRC_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*
 
 STAGE_2_1_floorplan.odb     := config.mk pin_order.cfg setup.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl bumps.tcl
 STAGE_3_3_place_gp.odb      := global_place.tcl
-STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl
+STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl repair.mk
 STAGE_3_5_place_dp.odb      := place.tcl
-STAGE_4_1_cts.odb           := route.mk cts.tcl
+STAGE_4_1_cts.odb           := route.mk cts.tcl port_registers.tcl
 STAGE_5_1_grt.odb           := global_route.tcl
 STAGE_5_2_route.odb         := detail_route.mk
 STAGES := $(patsubst STAGE_%,%,$(filter STAGE_%,$(.VARIABLES)))
@@ -84,18 +84,20 @@ flow-grt: flow-cts
 
 include flow/detail_route.mk
 include flow/eco.mk
-include flow/eco_hold.mk
 flow-route: flow-grt
 	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
 # ECO
-# flow/eco.tcl mends the routed database with extracted parasitics (slew,
-# port registers clocked early, hold and setup) and routes it again, and
-# the flow's finishing stage then writes 6_final and the GDS from it, in a
-# variant of their own, after flow/eco_hold.tcl has mended what hold the
-# new wires took by threshold-voltage swaps. Every result after the route is read from there.
+# The route stage's database is extracted in a session of its own
+# (flow/eco_extract.tcl), and flow/eco.tcl mends what the route left with
+# those parasitics: slew and capacitance, and hold by threshold-voltage
+# swaps and, where those do not reach, delay buffers. It routes again only
+# the nets of the cells that it adds or resizes. The flow's finishing stage
+# then writes 6_final and the GDS from it, in a variant of its own, and
+# every result after the route is read from there.
 ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(ECO_VARIANT)
+ECO_SPEF    := $(FLOW_WORK)/objects/asap7/tmon/$(ECO_VARIANT)/eco_route.spef
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -105,15 +107,19 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 flow-eco: flow-route
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco.tcl $(SRC_COPY)/flow/eco.mk
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-		ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+$(ECO_SPEF): $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_extract.tcl
+	mkdir -p $(dir $@)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$@
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_hold.tcl $(SRC_COPY)/flow/eco_hold.mk
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
-		PRE_FINAL_REPORT_TCL=$(CURDIR)/$(SRC_COPY)/flow/eco_hold.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(SRC_COPY)/flow/eco.tcl \
+		$(SRC_COPY)/flow/eco.mk $(SRC_COPY)/flow/port_registers.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
 
 flow-final: flow-eco
@@ -267,12 +273,14 @@ ci-early: ci-layout
 # command in every mode, IR in BIST mode with the BIST run as the second
 # workload, and the project's own checks (chains, floorplan, utilization
 # and SLVT share in the flow; four-state reset simulation; scan shift
-# through every chain of the routed netlist). Every step runs, and make
+# through every chain of the routed netlist; the proofs behind a mutant
+# that the bench cannot reach; the reconnection race, which fails on the
+# frozen RTL and is listed in signoff/pending). Every step runs, and make
 # fails at the end if any step failed.
 .PHONY: signoff signoff-run signoff-bist-ir
 signoff:
 	$(MAKE) -k flow handoff; flow=$$?; \
-	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift && exit $$flow
+	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race && exit $$flow
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tmon
@@ -281,3 +289,5 @@ signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
 include mk/xcheck.mk
+include tests/proofs/proofs.mk
+include tests/reconnect/reconnect.mk

@@ -33,7 +33,7 @@ module                 copies   function
 
 The instance names are fixed, because the floorplan finds objects by them: ``u_port0`` to ``u_port2``, and inside each port ``u_rd_table``, ``u_wr_table``, ``u_rd_wheel``, ``u_wr_wheel`` (each with ``u_sram/u_macro``), ``u_frontend``, ``u_fault``, ``u_err``, and the slices ``u_{ar,aw,w,r,b}_slice_{in,out}``. Shared units are ``u_regs``, ``u_ring_node``, ``u_ring_cdc``, ``u_tap``, ``u_mbist``, ``u_rst_core``, ``u_rst_ring`` and ``u_rst_tck``.
 
-Sizing parameter ``ENTRIES`` gives the entries per table, from 48 to 64. It was planned at 64 and is set to 48, the value that comes nearest the planned 52,000 instances: the first synthesis at 64 gave far more than planned (see the run records). The SRAM always has 64 words, of which the table uses the first ``ENTRIES``.
+Sizing parameter ``ENTRIES`` gives the entries per table, from 48 to 64. It was planned at 64 and is set to 48, which gives the smallest design of the range (see Size below). The SRAM always has 64 words, of which the table uses the first ``ENTRIES``.
 
 Data path of one port
 ---------------------
@@ -124,6 +124,69 @@ The TAP crosses to the core with levels: ``START`` through a synchronizer, and t
 
 Every crossing path is bounded by one core period in the constraints.
 
+Size
+----
+
+At ``ENTRIES`` = 48 the synthesized netlist has 118,480 standard cells and the twelve SRAM macros. Of the cells, 20,075 are flops, 20 are clock gates and 13,326 are buffers that synthesis inserts for fanout. These figures come from the synthesis of run 23 (run records, the flow from a clean checkout), whose statistics report gives the total.
+
+Because the netlist is flat, we split it by unit with these rules:
+
+* Flops, clock gates and macros keep the names of the RTL's registers and instances and are counted by name. The 54 flops that synthesis leaves unnamed (the registered read ports of the free lists and of the AW order) count with their table. In the read table the live flags of the ID slots carry the name ``err_candidate``, which equals them there, and count with the slots.
+* A combinational cell counts with the unit whose flops or output pins it drives, through any depth of logic. A cell that drives several units counts with the one among them whose flops also feed it, and otherwise with the one it reaches through the fewest gates (1,581 cells).
+* A buffer counts with the cell that drives its input.
+* The top level holds the seven output flops, the two tie cells and the buffers of the sixteen tied scan outputs.
+
+The units then add up to 118,480 exactly. Because the flat synthesis merges equal registers and logic across units, the copies of a unit differ by up to 25 flops and 270 cells, and the figures per copy are means.
+
+===============================  ======  ===============  ===============  ===========
+unit                             copies  flops per copy   cells per copy   total cells
+===============================  ======  ===============  ===============  ===========
+register slices                  30      133              670              20,102
+front end                        3       514              2,951            8,853
+read table                       3       894              4,116            12,348
+write table                      3       1,390            7,060            21,179
+read ID slots (eight a table)    3       528              4,206            12,618
+write ID slots (eight a table)   3       392              3,252            9,757
+timer wheels with prescalers     6       480              3,018            18,108
+fault controller                 3       99               705              2,116
+error responder                  3       4                22               67
+port control (``tmon_port``)     3       125              841              2,522
+SRAM wrappers and BIST collars   12      45               384              4,606
+registers                        1       347              2,178            2,178
+ring node                        1       135              773              773
+ring crossing                    1       181              746              746
+TAP                              1       74               329              329
+BIST sequencer                   1       77               563              563
+reset synchronizers              3       2                5                15
+reset buffers                    --      --               --               1,561
+top level                        1       7                39               39
+all units                                                                  118,480
+===============================  ======  ===============  ===============  ===========
+
+The flops per copy follow from the RTL:
+
+* Register slice: two entries of its payload and three control flops. The payloads are 77 bits for AR and AW at the input and 83 at the output (with the entry number), 73 and 87 for W (with entry number and length), 75 for R and 10 for B. The ten slices of a port hold 1,330 flops.
+* Front end: the 312-bit stall copy (77 + 77 + 73 + 75 + 10 bits) with five stall flags, the AR and AW wait timers (a 16-bit count and limit each), the W data-phase timer with its budget product (83 bits), and the flags, IDs and entries of the violations it reports.
+* Read table: 7 flops per entry (issued and the 6-bit next pointer), 336 at 48 entries. The free list is a register file of 64 six-bit words, which with its pointers and count takes 403 flops. The other 155 are the SRAM store register, the fault record's address read, the length bypass, the chain link and the counters.
+* Write table: 8 flops per entry (with data complete), 384 at 48 entries, the free list (403), the AW order, which is another 64-word register file with its pointers and count (403), and 200 for the W side, the SRAM store register and the rest.
+* ID slot: 66 flops in the read table (live, ID 8, head, second, third, fourth and tail at 6 bits each, count 7, issued, stale, fresh, beats left 8, next length 8 and length wait) and 49 in the write table (live, ID, the five pointers, count, issued, stale and data complete).
+* Timer wheel: 7 flops per entry (armed and the 6-bit due slot), 336 at 48 entries, the 64-bit write mask of the SRAM, the arm pipeline (34), the pointer, slots and expiry (30) and the prescaler (16).
+* Fault controller: the 61-bit fault record, eight sever copies, the 16-bit target reset counter, the address read (9) and five state flops.
+* SRAM wrapper and collar: 45 flops per memory in the collar. The wrapper's cells are the multiplexers that give BIST the macro's inputs.
+* Registers: three 100-bit port configurations, the 32-bit read data and 15 control flops.
+* Reset synchronizers: two flops each. The buffers that fan out the synchronous core and ring resets (1,536 and 25) have a row of their own.
+
+Synthesis builds the free lists and the AW order as 64 words at both ends of the range, while their pointers wrap at ``ENTRIES - 1``. At 48 entries, 16 words of each (864 flops in the design) are never written or read.
+
+The plan estimated about 52,000 instances from about 14,000 flops, which is 3.7 cells a flop. The netlist has 20,075 flops and 5.9 cells a flop (5.2 without the buffers of synthesis), so the plan was low on both counts:
+
+* Flops. The difference lies in the structures that keep state in flops rather than in the SRAMs. The slices keep two full entries of every payload (3,990 flops), the front end keeps its stall copy (936), the ID slots keep five pointers and the prefetched lengths (2,760), and the wheels keep a due slot per entry and the 64-bit mask (2,880). The free lists and the AW order add 3,456 flops.
+* Cells per flop. ASAP7 has no flop with a load enable or a synchronous reset. The 16,304 flops that load under an enable therefore need a multiplexer in front, and the 13,721 with a synchronous reset need a gate. The tables select among their entries with wide multiplexers (a pointer refill reads one of 48 next pointers, the free-list head is one of 64 words), the wheels compare 48 due slots with the pointer, and the ID lookup compares eight IDs on every request and response. The buffers of synthesis make up 11% of the count.
+
+Between 48 and 64, each step of ``ENTRIES`` adds 498 cells on average, 87 of them flops (in each port, 7 in the read table, 8 in the write table and 7 in each wheel). We measured this by synthesizing run 23's sources at 64 entries with the flow's synthesis script outside the flow. At 48 entries the same script reproduces run 23's netlist bit for bit. At 64 entries the netlist has 126,452 cells and 21,467 flops. Of the 7,972 added cells, the tables take 2,969, their ID slots 1,582 (the refill multiplexers widen), the wheels 3,360 and the reset buffers 260, and the rest of the design moves by less than 200 cells, as synthesis varies.
+
+The final database of run 23 has 121,288 cells (the SLVT check's count in the run records), 2,808 more than synthesis. The floorplan stage removes all 13,326 buffers of synthesis, and the flow then inserts its own: port and repair buffers at placement, the clock tree, hold buffers, the two lockup latches of the scan chains and the buffers of the ECO stage. The final database has not been split by unit.
+
 Clocks and resets
 -----------------
 
@@ -150,18 +213,36 @@ The clock enters at the south centre. The tree is built of BUFx12 with clock wir
 
 After the tree the SDC is read again, so that the port delays follow the tree's mean arrival at the port registers, and setup and hold are repaired at both corners together. The sign-off modes hold ``scan_en`` and ``test_mode`` constant. The flow leaves them free for repair, so that both inputs of every scan flop and reset bypass are repaired, and cuts only the paths from the two pins themselves, which no mode times.
 
+Before that repair the port registers of ``clk`` are held to the sign-off's port-skew bound, 5% of the period (58.8 ps) around their mean clock arrival. The builder balances the branches behind clock gates coarsely, and a chain that starts or ends on a BIST collar's gated flop made that flop a port register 65 to 78 ps early at the slow corner (runs 23 and 24). A port register more than half the bound early gets up to three BUFx2 on its clock pin, until it is within a quarter of the bound. The other quarter is left for the difference between the placement estimate and the extracted wires, and the hold repair that follows covers the scan input of the delayed flop.
+
+Repair margins and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slew and capacitance are repaired on the placer's and then the global router's wire estimates, which read low against the extraction of the routed wires. On run 23 the loads of one high-fanout net had 308 ps of slew by the global route's estimate and 395 ps extracted, 1.28 to 1.29 times as much. Every repair therefore aims 30% under the Liberty limit of 320 ps (``SLEW_MARGIN``), which covers that ratio with some room.
+
+The margin does not cover the densest nets. In run 24 a BUFx24 that drives 140 loads in a 14 x 9 um patch of port 2's column read 133 to 160 ps on the global route's estimate and up to 327 ps extracted, twice as much, and the ECO stage split its loads. A net like this one should get a buffer tree from the repair itself, with a fanout bound for the flow's repair alone (the sign-off constraints set none), and that is the next change to the flow.
+
+The detailed router runs its passes until no marker is left. Four passes had left 71 markers on run 23, single M2 end-of-line keep-outs and M3 and M4 spacings to the power rails, spread over the core with no global-route overflow beneath them. The same design routed from the same global routes reached none in its seventh pass, so no setting was changed for them.
+
+The router's memory is set by its first pass, which visits every region of the core, and it grows with the share of the core that the pass has covered. On 12 threads it stood at 16.7 GB after a tenth of the pass, 29.1 GB after a fifth and 42 GB at its end (run 23, the same to 0.1 GB in run 24), and the transient memory of the later passes took the peak to 46 to 48 GB. Threads do not set it: on 6 threads, a routed database in which only twenty nets had lost their wires took 20.1 GB after a tenth of the pass and 36 GB after a fifth. Nor do the markers (that run had none), pin access (2 GB) or the allocator's handling of freed blocks (run 24 held its mmap threshold at 64 KB and took the same memory). The peak is over the 40 GB that a machine without swap can give, and stands as a listed miss.
+
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs slew and timing with the global router's estimates. A stage after the route (``flow/eco.tcl``, its own flow variant) times the routed database with parasitics extracted from its wires and mends what the route left:
+A stage after the route (``flow/eco.tcl``, its own flow variant) times the routed database with parasitics extracted from its wires and mends what is left:
 
-* a pin over its slew or capacitance limit: its driver takes the next drive strength of its family; a driver that is already the strongest keeps its cell, and its loads are split, in order of position, into groups of at most 24 behind a BUFx12 each;
-* a scan port stitched straight to a flop (the chains are stitched after the flow buffers its ports): a BUFx4 at the port; ``scan_en`` and ``test_mode``, which every mode holds constant, keep the flow's buffer tree;
-* a port register whose clock arrives more than three quarters of the 5% port-skew bound before the port registers' mean at the slow corner: buffers on its clock pin, until it is within half of the bound; its scan input then gets buffers until its hold at the fast corner is over the flow's 10 ps margin;
-* then the new and changed cells are legalized with every other cell locked, the edited nets get global routes, and the design is routed again in detail from the global routes;
-* after fill, the finishing stage of the same variant extracts again (``flow/eco_hold.tcl``) and gives one cell on the path of each hold endpoint under 3 ps at the fast corner the next slower threshold voltage (SLVT to LVT, LVT to RVT), nearest the endpoint first, as long as the worst setup at the slow corner stays over 10 ps. The flavors of an ASAP7 cell share their layout and pins (only the threshold-voltage layers differ), so the wires stay.
+* a pin over its slew or capacitance limit: its driver takes the next drive strength of its family;
+* a hold endpoint under the margin below at the fast corner: one cell of its path takes the next slower threshold voltage (SLVT to LVT, LVT to RVT), nearest the endpoint first, as long as the worst setup at the slow corner stays over 10 ps. The flavors of an ASAP7 cell share their layout and pins (only the threshold-voltage layers differ), so the wires stay;
+* a hold endpoint that no swap brings over the margin: up to four BUFx2 in front of it;
+* new and resized cells are then legalized with every other cell locked, their nets get global routes and lose what wires they had, and the detailed router routes them.
 
-The detailed router of this flow does not keep the wires of a database read from disk: it assigns tracks to every net again, so the stage removes every signal wire and routes the whole design, which takes as long as the route stage. Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against the one real miss. The stage therefore makes its edits itself and judges each with the extracted parasitics. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the stage writes its database before its last extraction, and the finishing stage reads that extraction rather than extracting again.
+With nothing to mend, the stage writes the database as it read it.
+
+The margin is 5 ps of hold slack at the fast corner on every endpoint, on top of the SDC's 8 ps hold uncertainty. The 5% early derate on cells and nets and the SRAMs' own 10% derate already cover variation of delays, but a derate scales delays and not checks. The SRAM's hold requirement at its inputs (50 ps) comes from its typical view alone, and 5 ps is the same 10% of it. The worst hold endpoints of run 23 were SRAM write-data inputs, so the one margin is applied to every endpoint.
+
+The detailed router keeps the wires of a net that has them. On a small block of the flow's examples (431 nets) that had been routed, five buffers were added and only their nets lost their wires. The router then rerouted those ten nets and six neighbours to clear its markers, and left 425 nets as they were. It still visits every region in its first pass, so on this design an ECO with new cells costs at least one first pass of the router (24 min on run 24, against 1 h 54 min for the route stage's passes).
+
+That route has not yet finished on this design. On run 24 the ECO stage added six buffers to split one net, and the router, with every other wire kept, found 316 markers in its first pass and 266 after its second (M1 and M2 spacing), which it may not clear while it keeps the routed nets fixed. In its third pass it stopped with DRT-1231, a pin of a flop that no edit had touched (``u_port1.u_rd_wheel.u_sram.u_collar.compare_address[5]``, its SI) without an access point. The remedy is to keep the ECO stage to edits that need no route. Hold is mended by threshold-voltage swaps, which keep the wires, and the one net that the stage had to split should get its buffers from the repair before the route (Repair margins and routing). Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against one real miss. The stage therefore makes its edits itself and judges each with the extraction. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the extraction runs in a session of its own (``flow/eco_extract.tcl``) that writes only the SPEF, and the finishing stage extracts the final database after it has been written.
 
 Floorplan
 ---------
@@ -173,7 +254,7 @@ Outline
 
 The core is three times as long as it is deep and is sized for 52% utilization (standard cells and macros over the core, taps, fill and decap aside) at the routed stage. The outline is fixed at RTL freeze from the first full pass (run 14 in the run records). After scan, the clock tree and repair, the cells and macros take 20,380 um2, 47.7% of that pass's 358.02 x 119.34 um core. For 52% the core needs 39,190 um2. With the width a multiple of 1.62 um, so that the depth is a whole number of 0.27 um rows, the frozen core is 343.44 x 114.48 um (39,317 um2, 51.8% at that area), with a margin of 2.16 um to the die, which is 347.76 x 118.80 um (41,314 um2).
 
-The plan's estimate was 275 x 92 um for 11,500 um2 of synthesized cells and macros. The design synthesizes to 17,940 um2, because the slices, the front end's stall copy, the ID slots and the wheels hold 20,000 flops against the 14,000 planned.
+The plan's estimate was 275 x 92 um for 11,500 um2 of synthesized cells and macros. The design synthesizes to 17,981 um2 in run 23, for the reasons given under Size.
 
 Columns and macros
 ~~~~~~~~~~~~~~~~~~
@@ -200,6 +281,8 @@ Test
 ----
 
 Scan: every core and ring flip-flop except the TAP's and the reset synchronizers', in 16 chains ordered by placement and stitched by the flow, with a lockup latch wherever a chain passes from one clock to the other. Chain lengths differ by at most one flop, lockup latches aside. The scan ports are in the RTL from the start with the outputs tied low.
+
+The chains are stitched after global placement, when the placer has already buffered the ports, and the resizer never repairs a net that reaches a port. The stitching therefore puts a BUFx4 at each ``scan_in`` and ``scan_out`` pin, so that the long wire from the south-centre pins to a chain's end lies between cells, where repair can buffer it. Without them one chain's last flop (an SDFHx1) drove 119 um of wire to ``scan_out`` at 494 ps of slew against the limit of 320 ps (run 23).
 
 Memory BIST: ``tmon_mbist_seq`` broadcasts the March step to every collar through one pipeline register per port. Each collar generates addresses and data, compares its memory's read data locally and keeps a sticky fail flag and its first failing address. The sequencer collects the results for the TAP. All twelve collars run every test, because the step is one broadcast; the mask selects which results count.
 

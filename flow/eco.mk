@@ -1,8 +1,10 @@
-# ECO ROUTE
-# Read by the project's Makefile for the ECO stage (flow/eco.tcl). The
-# detailed router routes the whole design again from the global routes,
-# which takes about as long as the route stage's passes; it stops early
-# once the route is clean, and ends at the eleventh pass (counted from 0)
-# otherwise. It takes 14 threads, since nothing else runs beside it.
-ECO_ROUTE_THREADS       := 14
-ECO_ROUTE_END_ITERATION := 10
+# ECO
+# Read by the project's Makefile for the ECO stage (flow/eco.tcl). Every
+# hold endpoint under ECO_HOLD_MARGIN ps at the fast corner is mended, by
+# up to ECO_HOLD_SWAPS threshold-voltage swaps and then delay buffers,
+# while the worst setup at the slow corner stays over ECO_SETUP_FLOOR ps.
+# The margin is derived in the specification (ECO on the routed database).
+# The detailed router keeps the wires of the nets that no edit touched.
+ECO_HOLD_MARGIN   := 5
+ECO_SETUP_FLOOR   := 10
+ECO_HOLD_SWAPS    := 200

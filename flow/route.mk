@@ -1,3 +1,6 @@
+# REPAIR MARGINS
+include $(TMON_FLOW)/repair.mk
+
 # CLOCK TREE
 # The tree is built on BUFx12 with clock wires estimated on M5. Timing is
 # repaired after the tree in flow/cts.tcl, with the SDC read again.

@@ -55,6 +55,22 @@ proc port_net { block name } {
   return $net
 }
 
+# A buffer on a scan port, placed in the core row next to the port's pin.
+# The chains are stitched after the flow has buffered its ports, so the
+# scan ports get theirs here, and every port that switches meets a buffer.
+proc port_buffer { block port name input_net output_net } {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set pin [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+}
+
 proc reconnect { iterm net } {
   $iterm disconnect
   $iterm connect $net
@@ -122,7 +138,8 @@ foreach order $chains {
   set previous ""
   foreach inst $order {
     if { $previous eq "" } {
-      set net [port_net $block "scan_in\[$chain\]"]
+      set net [odb::dbNet_create $block "scan_in_buffer_net_$chain"]
+      port_buffer $block "scan_in\[$chain\]" scan_in_buffer_$chain [port_net $block "scan_in\[$chain\]"] $net
     } else {
       set net [[$previous findITerm QN] getNet]
       if { [dict get $domains $previous] ne [dict get $domains $inst] } {
@@ -145,7 +162,9 @@ foreach order $chains {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out getNet]
   $out disconnect
-  $out connect [[$previous findITerm QN] getNet]
+  set net [odb::dbNet_create $block "scan_out_buffer_net_$chain"]
+  $out connect $net
+  port_buffer $block "scan_out\[$chain\]" scan_out_buffer_$chain [[$previous findITerm QN] getNet] $net
   if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
@@ -156,5 +175,5 @@ foreach order $chains {
 
 utl::info FLW 950 "Stitched $flop_count scan flops into $chain_count chains of $base to [expr {$base + ($extra > 0)}] flops, with $lockups lockup latches."
 
-# The lockup latches join the grid.
+# The lockup latches and port buffers join the grid.
 global_connect

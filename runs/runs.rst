@@ -32,6 +32,8 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 21   run 19 through the ECO again (flow-12)  GDS, sign-off    +29.9      0.00       +3.0       0         0      --          51.6%        1.62%
 22   CI, early check beside the rest         global place     --         --         --         --        --     --          --           --
 23   clean checkout, new machine (flow-13)   GDS, own checks  +29.9      0.00       +3.0       0         0      --          51.6%        1.59%
+24   fixes at their causes (flow-14)         GDS, own checks  +37.9      0.00       +4.1       0         0      --          51.9%        --
+25   CI flow with the new stitching          global place     --         --         --         --        --     --          47.2%        --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -105,4 +107,19 @@ shift simulation (record flow-13). Every figure that the flow's logs give matche
 timing and hold columns are the flow's finishing stage's (extracted parasitics, the flow's constraints), its DRC
 column the router's, and its IR column sign-off's in BIST mode (``make signoff-bist-ir``). The whole sign-off run was
 not run on it.
+
+Run 24 took run 23's build folder from its global placement onwards with each of the ECO stage's edits fixed in the
+stage of its cause: buffers at the scan ports when the chains are stitched, port registers balanced after the clock
+tree, repair 30% under the slew limit, and a route stage that runs until the router has no marker (record flow-14).
+The route reached zero markers in its seventh pass. The new ECO stage mended hold by ten threshold-voltage swaps, but
+its route of six buffers that split a 140-load net stopped with DRT-1231 on a pin that no edit had touched, so the
+finishing stage was run by hand on the ECO stage's database from before the split (swaps only). Its timing and hold
+columns are the finishing stage's extraction in the flow's constraints; 21 loads of the unsplit net stay up to 7 ps
+over the slew limit. The sign-off run was not run on it.
+
+Run 25 ran the CI flow (``make flow-ci``, three threads) and ``signoff run --early`` on its placed database (six
+threads) with the new stitching, beside run 24: every flow check passed (supplies, constraints, macros, floorplan,
+pins, 16 chains of 1,249 and 1,250 flops), and the early check passed lock, placement, sdc, constrained and
+exceptions. The functional half of CI ran as ``signoff run --only design,bench,mutants,coverage`` on the new bench:
+every check passed. ``.ci/run`` as a whole was not run from a fresh clone.
 

@@ -89,3 +89,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 41314                    # outline frozen at RTL freeze: 347.76 x 118.80 um die for 52% utilization

@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 21 (`runs/runs.rst`), as drawn again from run 23's clean rebuild with the same pixels, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
 
-**Status: SIGNOFF PASS on run 21.** The frozen RTL and outline have been taken through scan, the clock tree, global and detailed route (run 19), and then through an ECO stage on the routed database (run 21, `flow/eco.tcl`): slew repaired with extracted parasitics, buffers at the scan ports and on the clock pins of the two port registers that were clocked early, the whole design routed again in detail to no router marker, and hold mended by threshold-voltage swaps. The whole `signoff run signoff/tmon.toml` on it, every check in func, shift, capture and bist, gave SIGNOFF PASS (`build/signoff/tmon`, figures in `runs/signoff.csv`; record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. Run 21 was built stage by stage from committed files in one working tree. On a new machine with an empty build folder, a fresh clone ran the flow and hand-off half of `make signoff` (`make -k flow handoff`, 5 h 43 min) and its own checks, IR in BIST mode, the four-state reset simulation and the scan shift simulation (run 23, record flow-13): every stage gave run 21's figures (router markers pass by pass, the ECO's edits, 644,608 um of wire, the six hold swaps, +29.9 ps and +3.03 ps, 666 SLVT cells, 51.6%) and the layout pictures are pixel for pixel run 21's. The whole sign-off run has not yet been run on that build (the one row in `signoff/pending`). CI's checks pass (run 22).
+**Status: SIGNOFF PASS on run 21; the flow has changed since (run 24), and the whole sign-off run has not been run on the new flow.** Run 21 took the frozen RTL and outline through scan, the clock tree, global and detailed route and an ECO stage that routed the whole design again, and the whole `signoff run signoff/tmon.toml`, every check in func, shift, capture and bist, gave SIGNOFF PASS (record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. A fresh clone on a new machine repeated its flow figure for figure (run 23, record flow-13). Run 24 (record flow-14) fixes each of that ECO's edits in the stage of its cause: the scan ports get their buffers when the chains are stitched, the clock tree stage balances the port registers, repair aims 30% under the slew limit, and the route stage runs until the router has no marker (zero after seven passes). Its ECO stage keeps the route's wires and routes only the nets of the cells that it adds; it mended hold by ten threshold-voltage swaps to the stated 5 ps margin and split one 140-load net. Its flow gives setup +37.9 ps at the slow corner and hold +4.1 ps at the fast corner with its finishing stage's extraction, utilization 51.9% and 659 SLVT cells of 121,726. The route of the six split buffers stopped with DRT-1231 on a pin that no edit had touched, so run 24's final database is the ECO stage's output before the split, and 21 loads of that net stay up to 7 ps over the 320 ps slew limit. `make signoff` from a clean checkout with the new flow is the open `release` row of `signoff/pending`. CI's checks pass (run 22), and its flow checks and early check passed again with the new stitching (run 25).
 
 ## RTL freeze
 
@@ -34,22 +34,24 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 | static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT, 128.9 mW); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 21, sign-off and `make signoff-bist-ir` |
 | scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 21 |
 | coverage | 90% of lines and branches | 99.92% of lines, 99.28% of branches | sign-off run of run 21 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off run of run 21 |
-| instances | about 52,000 (sizing parameter 48 to 64) | 118,480 after synthesis at 48 entries (sign-off's count), 121,288 in the final database (the SLVT check's count); sign-off's size check passes | run 21 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the one survivor in each draw is analysed in the design review | `signoff run --only design,bench,mutants,coverage` on commit f3cd5eb |
+| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (sign-off's count; the specification, section Size, derives it unit by unit), 121,288 in the final database; sign-off's size check passes | runs 21 and 23 |
 
 ## Using it
 
-Tools the project needs, as installed on the machine: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Verilator 5, Icarus Verilog 13, KLayout, ImageMagick (`convert`, for the layout pictures) and Rumur (Debian's `rumur`, for the protocol models only).
+Tools the project needs, as installed on the machine: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design off), OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), Verilator 5, Icarus Verilog 13, SBY with Yosys's ABC (for the mutant proofs), KLayout, ImageMagick (`convert`, for the layout pictures) and Rumur (Debian's `rumur`, for the protocol models only).
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: `signoff run signoff/tmon.toml --only lock,design,bench,mutants,coverage` beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains) and, as soon as the placed database exists, `signoff run --early` on it (18 min 47 s from a fresh clone, run 22) |
 | `make signoff` | from a clean checkout: the flow to GDS, the hand-off views, the whole sign-off run in all four modes, IR in BIST mode, and the project's own checks (several hours) |
-| `make flow` | synthesis to GDS with the static IR estimate, worst paths, layout pictures, floorplan, utilization and SLVT check and the scan chain check; the GDS comes from the ECO stage after the route (`make flow-eco`, variant `eco`, about 2 h) |
+| `make flow` | synthesis to GDS with the static IR estimate, worst paths, layout pictures, floorplan, utilization and SLVT check and the scan chain check; the GDS comes from the ECO stage on the routed database (`make flow-eco`, variant `eco`) |
 | `make handoff` | GDS, LEF abstract, Liberty at both corners, netlist, SPEF, SDC by mode, pin order, scan chain description and TAP instruction list in `build/handoff` |
 | `make sim` | the testbench's twelve runs on the RTL in Verilator |
 | `make xcheck`, `make scan-shift` | the four-state reset simulation in Icarus; the scan shift simulation through all 16 chains of the routed netlist |
-| `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test` | each own check on a bad input, where it must fail |
+| `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test`, `make mutant-proofs-test` | each own check on a bad input, where it must fail |
+| `make mutant-proofs` | the two SBY proofs that mutant 111 changes no outcome (about 10 s) |
+| `make reconnect-race` | a read and a write issued around the cycle in which a severed port reconnects; fails on the frozen RTL (Known limits) |
 | `make model` | the Murphi models, outside CI (about eight minutes) |
 
 `build/` holds every result and is rebuilt from the committed files; the flow reads copies of its sources under `build/src` that change only when their content does, and a changed setting or hook script restarts the flow from the first stage that reads it.
@@ -67,10 +69,13 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 ## Known limits
 
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
-- The instance count is more than twice the plan (118,480 after synthesis, 121,288 in the final database at 48 entries), because the slices, the front end's 312-bit stall copy, the ID slots and the wheels hold about 20,000 flops against the 14,000 planned.
-- Three mutants survive (numbers 8, 106 and 111 of the draw); as far as the RTL was read, none changes a reachable outcome.
-- The ECO stage routes the whole design again (about 1 h 36 min on run 21), because the detailed router assigns tracks to every net of a database read from disk; and it makes its own edits, because the resizer times a database read from disk with no wires. Both are described in the specification, section "ECO on the routed database", and in records flow-11 and flow-12.
+- A read or write that leaves its input slice in the cycle that a severed port reconnects is lost: the read is never answered, and the write's W beats reach the target without its AW (design review, mutation survivors). `make reconnect-race` shows it and fails on the frozen RTL; it is listed in `signoff/pending`. Holding allocation in that cycle fixes it on a copy of the port, but that is an RTL change after freeze.
+- Mutants 8 and 111 survive the sign-off's draw. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome, and mutant 8 changes one only through that fault. Mutant 106 is now killed by `test=sever`.
+- The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
+- An ECO that adds cells still costs about one first pass of the detailed router (24 min for its first pass alone for six buffers on run 24), because the router visits every region in its first pass even when it keeps the wires of the untouched nets. The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
+- The detailed router peaks at 45.5 GB in the route stage and 47.7 GB in the ECO stage (run 24), over the 40 GB that a machine without swap can give. Its memory grows with the share of the core that its first pass has covered, and neither the thread count, the markers nor the allocator's mmap threshold changed it (record flow-14). Runs here use 24 GB of swap.
+- Repair missed one net: a BUFx24 driving 140 loads read half its extracted slew on the global route's estimate, and the ECO stage split its loads (run 24). A fanout bound for the flow's repair is the next change.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
-- Hold at the fast corner has 3.0 ps of slack on run 21, at SRAM write-data inputs; the finishing stage's threshold-voltage swaps aim at 3 ps.
-- `make signoff` from a clean checkout has not yet run to its end: its whole sign-off run, about 2 h 30 min after 5 h 43 min of flow, has not been run on a clean build (see Status).
+- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"); run 21, the signed-off run, has 3.0 ps, and run 24's flow has +4.1 ps at its finishing stage's extraction, 0.9 ps under that aim.
+- `make signoff` from a clean checkout has not yet run to its end, and not at all with run 24's flow (see Status). Run 24's stages add up to about 4 h of flow before the sign-off run.
