@@ -231,18 +231,20 @@ ECO on the routed database
 
 A stage after the route (``flow/eco.tcl``, its own flow variant) times the routed database with parasitics extracted from its wires and mends what is left:
 
-* a pin over its slew or capacitance limit: its driver takes the next drive strength of its family;
+* a pin over its slew or capacitance limit: its driver takes the next drive strength of its family, and a driver that is already the strongest keeps its cell while its loads are split, in order of position, into groups of at most 24 behind a BUFx12 each;
 * a hold endpoint under the margin below at the fast corner: one cell of its path takes the next slower threshold voltage (SLVT to LVT, LVT to RVT), nearest the endpoint first, as long as the worst setup at the slow corner stays over 10 ps. The flavors of an ASAP7 cell share their layout and pins (only the threshold-voltage layers differ), so the wires stay;
 * a hold endpoint that no swap brings over the margin: up to four BUFx2 in front of it;
 * new and resized cells are then legalized with every other cell locked, their nets get global routes and lose what wires they had, and the detailed router routes them.
 
 With nothing to mend, the stage writes the database as it read it.
 
-The margin is 5 ps of hold slack at the fast corner on every endpoint, on top of the SDC's 8 ps hold uncertainty. The 5% early derate on cells and nets and the SRAMs' own 10% derate already cover variation of delays, but a derate scales delays and not checks. The SRAM's hold requirement at its inputs (50 ps) comes from its typical view alone, and 5 ps is the same 10% of it. The worst hold endpoints of run 23 were SRAM write-data inputs, so the one margin is applied to every endpoint.
+The margin is 5 ps of hold slack at the fast corner on every endpoint, on top of the SDC's 8 ps hold uncertainty. The 5% early derate on cells and nets and the SRAMs' own 10% derate already cover variation of delays, but a derate scales delays and not checks. The SRAM's hold requirement at its inputs (50 ps) comes from its typical view alone, and 5 ps is the same 10% of it. The worst hold endpoints of run 23 were SRAM write-data inputs, so the one margin is applied to every endpoint. The ECO stage judges it with the extraction of the routed database and the flow's constraints. On run 24 it reached 5.15 ps there, and sign-off's timing of the final database gave +5.1 ps at the fast corner in every mode. The flow's constraints, which leave ``scan_en`` free, read 4.1 ps at one scan input.
 
 The detailed router keeps the wires of a net that has them. On a small block of the flow's examples (431 nets) that had been routed, five buffers were added and only their nets lost their wires. The router then rerouted those ten nets and six neighbours to clear its markers, and left 425 nets as they were. It still visits every region in its first pass, so on this design an ECO with new cells costs at least one first pass of the router (24 min on run 24, against 1 h 54 min for the route stage's passes).
 
-That route has not yet finished on this design. On run 24 the ECO stage added six buffers to split one net, and the router, with every other wire kept, found 316 markers in its first pass and 266 after its second (M1 and M2 spacing), which it may not clear while it keeps the routed nets fixed. In its third pass it stopped with DRT-1231, a pin of a flop that no edit had touched (``u_port1.u_rd_wheel.u_sram.u_collar.compare_address[5]``, its SI) without an access point. The remedy is to keep the ECO stage to edits that need no route. Hold is mended by threshold-voltage swaps, which keep the wires, and the one net that the stage had to split should get its buffers from the repair before the route (Repair margins and routing). Nor does the resizer time a database read from disk with its extracted parasitics: it falls back to no wires (EST-0027), and a trial of its hold repair that way inserted 343 buffers against one real miss. The stage therefore makes its edits itself and judges each with the extraction. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the extraction runs in a session of its own (``flow/eco_extract.tcl``) that writes only the SPEF, and the finishing stage extracts the final database after it has been written.
+The resizer times a database read from disk with no wires (EST-0027) rather than its extracted parasitics, and a trial of its hold repair that way inserted 343 buffers against one real miss. The stage therefore makes its edits itself and judges each with the extraction. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the extraction runs in a session of its own (``flow/eco_extract.tcl``) that writes only the SPEF, and the finishing stage extracts the final database after it has been written.
+
+The ECO stage's route has not yet finished on this design. On run 24 the ECO stage added six buffers to split one net, and the router, with every other wire kept, found 316 markers in its first pass and 266 after its second (M1 and M2 spacing), which it may not clear while it keeps the routed nets fixed. In its third pass it stopped with DRT-1231, a pin of a flop that no edit had touched (``u_port1.u_rd_wheel.u_sram.u_collar.compare_address[5]``, its SI) without an access point. The remedy is to keep the ECO stage to edits that need no route. Hold is mended by threshold-voltage swaps, which keep the wires, and the one net that the stage had to split should get its buffers from the repair before the route (Repair margins and routing).
 
 Floorplan
 ---------

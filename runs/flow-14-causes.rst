@@ -120,8 +120,13 @@ Stage by stage, from the scan stitching (3_4) on, with run 23's figures where th
 
 - finishing stage and GDS, run by hand on the first, swaps-only database of the ECO stage (``do-6_1_fill
   do-6_1_fill.sdc do-6_final.sdc do-6_report`` and ``do-gds`` in the ECO variant, 10 min): with its own extraction,
-  setup +37.9 ps at the slow corner and hold +4.1 ps at the fast corner (``u_port0.u_wr_table.addr_data[3]``, SI),
-  0.9 ps under the 5 ps aim, in the flow's constraints; the 21 slew pins are unchanged;
+  setup +37.9 ps at the slow corner and hold +4.1 ps at the fast corner (``u_port0.u_wr_table.addr_data[3]``, SI)
+  in the flow's constraints, which leave ``scan_en`` free; the 21 slew pins are unchanged;
+- sign-off's timing of that database (``signoff run --only timing``, ``build/signoff/run24-timing``): slack passed
+  90 of 90 items, setup +37.9 ps at SS in func, capture and bist modes (+232.7 ps in shift) and hold +5.1 ps at FF in
+  every mode, so the 5 ps aim holds in sign-off's modes; electrical failed on the 21 slew pins in every mode
+  (worst ``_152884_/B``, 0.327 ns against 0.32 ns); parasitics and corners passed, and its clocks, sdc,
+  constrained and exceptions checks were still running when this record was written;
 - own checks on the final database: utilization 51.9% (52% within two points), 659 SLVT cells of 121,726 (0.5%),
   pins in the router's order on the north edge, 16 chains of 1,249 and 1,250 flops with every SE from ``scan_en``.
 
@@ -140,12 +145,12 @@ Stage by stage, from the scan stitching (3_4) on, with run 23's figures where th
    * - port registers, earliest before the mean
      - 65 and 69 ps, before the ECO stage
      - 18.7 ps, extracted, with no ECO edit
-   * - setup at SS, flow's extraction
+   * - setup at SS, sign-off's timing
      - +29.9 ps
      - +37.9 ps
-   * - hold at FF, flow's extraction
+   * - hold at FF, sign-off's timing
      - +3.0 ps
-     - +4.1 ps
+     - +5.1 ps
    * - detailed route peak
      - 47.1 GB
      - 45.5 GB
@@ -162,7 +167,7 @@ Stage by stage, from the scan stitching (3_4) on, with run 23's figures where th
 Not run, and open
 -----------------
 
-The whole sign-off run, the hand-off views, IR in BIST mode and the gate-level simulations were not run on run 24.
-Its final database still has the 21 slew pins, and its hold is 0.9 ps under the stated aim. The next steps are a
+The whole sign-off run (beyond its timing checks), the hand-off views, IR in BIST mode and the gate-level
+simulations were not run on run 24. Its final database still has the 21 slew pins. The next steps are a
 fanout bound in the flow's repair (the sign-off constraints set none), so that the ECO stage has no cell to add and
 needs no route, and a clean-checkout ``make signoff`` of that flow.

@@ -32,7 +32,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 21   run 19 through the ECO again (flow-12)  GDS, sign-off    +29.9      0.00       +3.0       0         0      --          51.6%        1.62%
 22   CI, early check beside the rest         global place     --         --         --         --        --     --          --           --
 23   clean checkout, new machine (flow-13)   GDS, own checks  +29.9      0.00       +3.0       0         0      --          51.6%        1.59%
-24   fixes at their causes (flow-14)         GDS, own checks  +37.9      0.00       +4.1       0         0      --          51.9%        --
+24   fixes at their causes (flow-14)         GDS, timing      +37.9      0.00       +5.1       0         0      --          51.9%        --
 25   CI flow with the new stitching          global place     --         --         --         --        --     --          47.2%        --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
@@ -114,12 +114,13 @@ tree, repair 30% under the slew limit, and a route stage that runs until the rou
 The route reached zero markers in its seventh pass. The new ECO stage mended hold by ten threshold-voltage swaps, but
 its route of six buffers that split a 140-load net stopped with DRT-1231 on a pin that no edit had touched, so the
 finishing stage was run by hand on the ECO stage's database from before the split (swaps only). Its timing and hold
-columns are the finishing stage's extraction in the flow's constraints; 21 loads of the unsplit net stay up to 7 ps
-over the slew limit. The sign-off run was not run on it.
+columns are sign-off's timing checks (``signoff run --only timing``), which fail only electrical, on 21 loads of the
+unsplit net up to 7 ps over the slew limit. The rest of the sign-off run was not run on it.
 
 Run 25 ran the CI flow (``make flow-ci``, three threads) and ``signoff run --early`` on its placed database (six
 threads) with the new stitching, beside run 24: every flow check passed (supplies, constraints, macros, floorplan,
 pins, 16 chains of 1,249 and 1,250 flops), and the early check passed lock, placement, sdc, constrained and
 exceptions. The functional half of CI ran as ``signoff run --only design,bench,mutants,coverage`` on the new bench:
-every check passed. ``.ci/run`` as a whole was not run from a fresh clone.
+every check passed. Then ``.ci/run`` from a fresh clone of commit 752a0eb with an empty HOME passed every check in
+16 min 11 s (lock was not applicable in that clone).
 

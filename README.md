@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 21 (`runs/runs.rst`), as drawn again from run 23's clean rebuild with the same pixels, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
 
-**Status: SIGNOFF PASS on run 21; the flow has changed since (run 24), and the whole sign-off run has not been run on the new flow.** Run 21 took the frozen RTL and outline through scan, the clock tree, global and detailed route and an ECO stage that routed the whole design again, and the whole `signoff run signoff/tmon.toml`, every check in func, shift, capture and bist, gave SIGNOFF PASS (record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. A fresh clone on a new machine repeated its flow figure for figure (run 23, record flow-13). Run 24 (record flow-14) fixes each of that ECO's edits in the stage of its cause: the scan ports get their buffers when the chains are stitched, the clock tree stage balances the port registers, repair aims 30% under the slew limit, and the route stage runs until the router has no marker (zero after seven passes). Its ECO stage keeps the route's wires and routes only the nets of the cells that it adds; it mended hold by ten threshold-voltage swaps to the stated 5 ps margin and split one 140-load net. Its flow gives setup +37.9 ps at the slow corner and hold +4.1 ps at the fast corner with its finishing stage's extraction, utilization 51.9% and 659 SLVT cells of 121,726. The route of the six split buffers stopped with DRT-1231 on a pin that no edit had touched, so run 24's final database is the ECO stage's output before the split, and 21 loads of that net stay up to 7 ps over the 320 ps slew limit. `make signoff` from a clean checkout with the new flow is the open `release` row of `signoff/pending`. CI's checks pass (run 22), and its flow checks and early check passed again with the new stitching (run 25).
+**Status: SIGNOFF PASS on run 21; the flow has changed since (run 24), and the whole sign-off run has not been run on the new flow.** Run 21 took the frozen RTL and outline through scan, the clock tree, global and detailed route and an ECO stage that routed the whole design again, and the whole `signoff run signoff/tmon.toml`, every check in func, shift, capture and bist, gave SIGNOFF PASS (record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. A fresh clone on a new machine repeated its flow figure for figure (run 23, record flow-13). Run 24 (record flow-14) fixes each of that ECO's edits in the stage of its cause: the scan ports get their buffers when the chains are stitched, the clock tree stage balances the port registers, repair aims 30% under the slew limit, and the route stage runs until the router has no marker (zero after seven passes). Its ECO stage keeps the route's wires and routes only the nets of the cells that it adds; it mended hold by ten threshold-voltage swaps to the stated 5 ps margin and split one 140-load net. Sign-off's timing of its final database (`signoff run --only timing`) gives setup +37.9 ps at SS and hold +5.1 ps at FF in every mode, and the flow's own checks give utilization 51.9% and 659 SLVT cells of 121,726. The route of the six split buffers stopped with DRT-1231 on a pin that no edit had touched, so run 24's final database is the ECO stage's output before the split, and 21 loads of that net stay up to 7 ps over the 320 ps slew limit, which sign-off's electrical check fails. `make signoff` from a clean checkout with the new flow is the open `release` row of `signoff/pending`. CI's checks pass (run 22), and its flow checks and early check passed again with the new stitching (run 25).
 
 ## RTL freeze
 
@@ -72,10 +72,10 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - A read or write that leaves its input slice in the cycle that a severed port reconnects is lost: the read is never answered, and the write's W beats reach the target without its AW (design review, mutation survivors). `make reconnect-race` shows it and fails on the frozen RTL; it is listed in `signoff/pending`. Holding allocation in that cycle fixes it on a copy of the port, but that is an RTL change after freeze.
 - Mutants 8 and 111 survive the sign-off's draw. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome, and mutant 8 changes one only through that fault. Mutant 106 is now killed by `test=sever`.
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
-- An ECO that adds cells still costs about one first pass of the detailed router (24 min for its first pass alone for six buffers on run 24), because the router visits every region in its first pass even when it keeps the wires of the untouched nets. The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
+- An ECO that adds cells costs at least one first pass of the detailed router (24 min for six buffers on run 24), because the router visits every region in its first pass even when it keeps the wires of the untouched nets, and on run 24 that route stopped with DRT-1231 on an untouched pin before it was clean (record flow-14). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
 - The detailed router peaks at 45.5 GB in the route stage and 47.7 GB in the ECO stage (run 24), over the 40 GB that a machine without swap can give. Its memory grows with the share of the core that its first pass has covered, and neither the thread count, the markers nor the allocator's mmap threshold changed it (record flow-14). Runs here use 24 GB of swap.
 - Repair missed one net: a BUFx24 driving 140 loads read half its extracted slew on the global route's estimate, and the ECO stage split its loads (run 24). A fanout bound for the flow's repair is the next change.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
-- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"); run 21, the signed-off run, has 3.0 ps, and run 24's flow has +4.1 ps at its finishing stage's extraction, 0.9 ps under that aim.
+- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"); run 21, the signed-off run, has 3.0 ps, and run 24 has +5.1 ps in every mode by sign-off's timing (+4.1 ps at a scan input in the flow's own constraints, which leave `scan_en` free).
 - `make signoff` from a clean checkout has not yet run to its end, and not at all with run 24's flow (see Status). Run 24's stages add up to about 4 h of flow before the sign-off run.
