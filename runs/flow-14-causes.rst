@@ -126,7 +126,8 @@ Stage by stage, from the scan stitching (3_4) on, with run 23's figures where th
   90 of 90 items, setup +37.9 ps at SS in func, capture and bist modes (+232.7 ps in shift) and hold +5.1 ps at FF in
   every mode, so the 5 ps aim holds in sign-off's modes; electrical failed on the 21 slew pins in every mode
   (worst ``_152884_/B``, 0.327 ns against 0.32 ns); parasitics and corners passed, and its clocks, sdc,
-  constrained and exceptions checks were still running when this record was written;
+  constrained and exceptions checks were stopped unfinished after 45 minutes, so port skew and the
+  constraint checks were not judged by sign-off on this database;
 - own checks on the final database: utilization 51.9% (52% within two points), 659 SLVT cells of 121,726 (0.5%),
   pins in the router's order on the north edge, 16 chains of 1,249 and 1,250 flops with every SE from ``scan_en``.
 
