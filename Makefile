@@ -85,7 +85,7 @@ flow-grt: flow-cts
 include flow/detail_route.mk
 include flow/eco.mk
 flow-route: flow-grt
-	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
+	$(ROUTE_MALLOC) $(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
 # ECO
 # The route stage's database is extracted in a session of its own
@@ -114,7 +114,7 @@ $(ECO_SPEF): $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_extract.tcl
 
 $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(SRC_COPY)/flow/eco.tcl \
 		$(SRC_COPY)/flow/eco.mk $(SRC_COPY)/flow/port_registers.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	$(ROUTE_MALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
 
@@ -278,12 +278,18 @@ ci-early: ci-layout
 # frozen RTL and is listed in signoff/pending). Every step runs, and make
 # fails at the end if any step failed.
 .PHONY: signoff signoff-run signoff-bist-ir
+# After the flow, the sign-off run takes 11 cores, and the hand-off views
+# and the other steps run one at a time beside it on the rest.
 signoff:
-	$(MAKE) -k flow handoff; flow=$$?; \
-	$(MAKE) -k signoff-run signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race && exit $$flow
+	$(MAKE) -k flow; flow=$$?; \
+	$(MAKE) -k -j 2 signoff-run signoff-rest && exit $$flow
+
+.PHONY: signoff-rest
+signoff-rest:
+	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tmon
+	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
 
 signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir

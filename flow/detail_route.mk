@@ -7,7 +7,13 @@
 # the same design routed from the same global routes reached none in its
 # seventh pass (record flow-14). Antenna repair after the route runs as
 # the flow has it, and reroutes only when a net breaks the rule.
-# Threads are pinned, so that a route repeats exactly. The router's memory
-# does not follow them: its first pass rose to 42 GB on 12 threads and to
-# 36 GB in its first fifth on 6 threads (record flow-14).
+# Threads are pinned, so that a route repeats exactly.
 ROUTE_THREADS := 12
+# The router runs on jemalloc, which hands freed memory back to the system
+# within a second, where the C library's allocator kept it: with the same
+# database and threads, the first pass gave the same markers at each step
+# and its memory at 60% fell from 37.5 to 18.3 GB, and it ran in two
+# thirds of the time (record flow-15). The library is Debian's libjemalloc2.
+ROUTE_MALLOC_LIB  := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MALLOC_CONF := background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+ROUTE_MALLOC = $(if $(wildcard $(ROUTE_MALLOC_LIB)),LD_PRELOAD=$(ROUTE_MALLOC_LIB) MALLOC_CONF=$(ROUTE_MALLOC_CONF),$(error $(ROUTE_MALLOC_LIB) is missing: install Debian's libjemalloc2))
