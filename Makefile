@@ -40,7 +40,7 @@ SRC_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*
 
 STAGE_2_1_floorplan.odb     := config.mk pin_order.cfg setup.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl bumps.tcl
 STAGE_3_3_place_gp.odb      := global_place.tcl
-STAGE_3_4_place_resized.odb := resize.tcl scan_stitch.tcl scan_procs.tcl repair.mk
+STAGE_3_4_place_resized.odb := resize.tcl fanout.tcl scan_stitch.tcl scan_procs.tcl repair.mk
 STAGE_3_5_place_dp.odb      := place.tcl
 STAGE_4_1_cts.odb           := route.mk cts.tcl port_registers.tcl
 STAGE_5_1_grt.odb           := global_route.tcl

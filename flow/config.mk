@@ -84,6 +84,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(TMON_FLOW)/global_place.tcl
 export PRE_RESIZE_TCL         = $(TMON_FLOW)/resize.tcl
+export POST_RESIZE_TCL        = $(TMON_FLOW)/fanout.tcl
 
 # SCAN
 # flow/resize.tcl stitches the chains after global placement.
