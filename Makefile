@@ -286,7 +286,7 @@ signoff:
 
 .PHONY: signoff-rest
 signoff-rest:
-	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race
+	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race tap-test tap-test-bad
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
@@ -295,5 +295,6 @@ signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
 include mk/xcheck.mk
+include mk/handoff_tap.mk
 include tests/proofs/proofs.mk
 include tests/reconnect/reconnect.mk

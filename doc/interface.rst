@@ -136,7 +136,7 @@ Memory BIST
 
 The twelve memories are tested through the TAP. When ``MBIST_CTRL.START`` is set, every port stops taking new AR and AW into its tables within 8 cycles. Each port accepts at most two more of each from the router, and they wait in the port until the test ends. W beats of accepted writes and all responses keep flowing. Once every table is empty, the test runs on all twelve memories at once. A memory's mask bit selects whether its result is reported: a memory whose bit is clear never shows a failure. When it completes, ``MBIST_STATUS.DONE`` is set, the results hold until ``START`` is cleared, and the ports accept requests again. A timeout cannot occur while the ports are stopped with nothing open.
 
-The test is March C- over checkerboard and solid (all zeros) data backgrounds, followed by a masked-write element and a read-while-write element on the solid background. It runs at the core clock, 1,643 cycles from the synchronized ``START`` to ``DONE`` when the tables are already empty. After a test every memory holds zeros.
+The test is March C- over checkerboard and solid (all zeros) data backgrounds, followed by a masked-write element and a read-while-write element on the solid background. It runs at the core clock, 1,641 cycles from the synchronized ``START`` to ``DONE`` when the tables are already empty (section TAP gives the count by step). After a test every memory holds zeros.
 
 Resets
 ------
@@ -211,22 +211,90 @@ The fault record holds the first fault after connection. Its ID is the offending
 TAP
 ---
 
-The TAP follows IEEE 1149.1. The instruction register is 4 bits long and captures ``0001``. After Test-Logic-Reset IDCODE is selected. Unlisted codes select BYPASS.
+The TAP controller follows the IEEE 1149.1 state diagram on ``tck`` (up to 25 MHz). Its instruction register is 4 bits long and captures ``0001``, and Test-Logic-Reset selects IDCODE. The block has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented, and every code not listed below selects BYPASS.
 
-======  ================  ===========  ===========================================================================
-code    instruction       DR length    contents
-======  ================  ===========  ===========================================================================
-0001    ``IDCODE``        32           0x17E0A001: version 1, part 0x7E0A, no manufacturer code assigned, bit 0 one
-1000    ``MBIST_CTRL``    13           [0] ``START``; [12:1] macro mask, bit ``1 + i`` for macro ``i``. Capture loads
-                                       the current value, Update-DR writes it.
-1001    ``MBIST_STATUS``  24           [0] ``DONE``; [1] ``RUNNING``; [13:2] fail bit per macro; [19:14] first failing
-                                       address; [23:20] first failing macro. Read only (Update-DR does nothing).
-1111    ``BYPASS``        1            captures 0
-======  ================  ===========  ===========================================================================
+================  =======================  =====================  ================================================================
+instruction       IR code                  data register, bits    function
+================  =======================  =====================  ================================================================
+``IDCODE``        0001                     identification, 32     captures 0x17E0A001 (version 1, part 0x7E0A, no manufacturer
+                                                                  code assigned, bit 0 one)
+``MBIST_CTRL``    1000                     BIST control, 13       captures the current value, and Update-DR writes the shifted one
+``MBIST_STATUS``  1001                     BIST status, 24        captures the test result, and Update-DR has no effect
+``BYPASS``        1111 and every other     bypass, 1              captures 0
+================  =======================  =====================  ================================================================
 
-Macro ``i`` is number ``4 * p + k`` for port ``p``, with ``k`` 0 read table, 1 read wheel, 2 write table, 3 write wheel. The failing fields are valid while ``DONE`` is set. "First" is the earliest failing comparison, the lowest macro number among those failing in the same cycle. ``tdo`` is zero outside Shift-IR and Shift-DR.
+Every scan is least significant bit first. The bit applied on TDI in the first Shift-IR or Shift-DR cycle ends in bit 0, and TDO shows the captured bit 0 in that cycle. A scan longer than the register passes the excess bits through to TDO. ``tdo`` changes on the falling edge of ``tck`` and is zero outside Shift-IR and Shift-DR. Test-Logic-Reset, entered through ``trst_n`` or five TMS ones, selects IDCODE and clears ``MBIST_CTRL``, which stops a running test.
 
-A test starts on the rising edge of ``START`` as seen by the core, or when the core leaves reset with ``START`` set. Clearing ``START`` during a test stops it. A change of the mask while ``START`` is set takes effect at the next start.
+==============  =====  ===============  ===============================================================================
+register        bits   field            meaning
+==============  =====  ===============  ===============================================================================
+MBIST_CTRL      0      ``START``        1 requests the test. The core takes it through a synchronizer.
+MBIST_CTRL      12:1   ``MASK``         bit ``1 + i`` set: the result of macro ``i`` counts. A macro whose bit is clear
+                                        never shows a failure.
+MBIST_STATUS    0      ``DONE``         the test has completed, and the fields above bit 1 are valid
+MBIST_STATUS    1      ``RUNNING``      the core has taken ``START`` and the test is pending or running
+MBIST_STATUS    13:2   ``FAIL``         bit ``2 + i``: macro ``i`` failed at least one read
+MBIST_STATUS    19:14  ``FIRST_ADDR``   address of the earliest failing read
+MBIST_STATUS    23:20  ``FIRST_MACRO``  macro of the earliest failing read, the lowest number if several fail in it
+==============  =====  ===============  ===============================================================================
+
+Bits 23:2 of MBIST_STATUS read zero while ``DONE`` is clear. ``FIRST_ADDR`` and ``FIRST_MACRO`` are also zero on a pass, so only ``FAIL`` tells a pass from a failure of macro 0 at address 0. Macro ``i`` is number ``4 * p + k`` for port ``p``:
+
+===  ================  ================================  ============================
+k    memory            instance in ``u_port{p}``         macros of ports 0, 1 and 2
+===  ================  ================================  ============================
+0    read table        ``u_rd_table/u_sram/u_macro``     0, 4, 8
+1    read wheel        ``u_rd_wheel/u_sram/u_macro``     1, 5, 9
+2    write table       ``u_wr_table/u_sram/u_macro``     2, 6, 10
+3    write wheel       ``u_wr_wheel/u_sram/u_macro``     3, 7, 11
+===  ================  ================================  ============================
+
+A test starts on the rising edge of ``START`` as seen by the core, or when the core leaves reset with ``START`` set. The mask is taken in the same cycle, so a change of the mask while ``START`` is set takes effect at the next start. Clearing ``START`` during a test stops it, and clearing it after the test clears the status.
+
+Memory BIST procedure
+~~~~~~~~~~~~~~~~~~~~~
+
+The test needs ``rst_n`` high, ``clk`` running, and ``test_mode`` and ``scan_en`` low. The wait below assumes that no transaction is open on any port, because the test starts only when every table is empty. The sequence below starts from any state and tests all twelve macros. TMS, TDI and TDO are listed one bit per TCK in the order applied, so the IR code 1000 goes in as 0001. TDO is the value sampled before the rising edge, and a TDI bit outside Shift-IR and Shift-DR is a don't-care, given as 0.
+
+====  =====================================  ====  ===============================  ===============================  ===============================
+step  action                                 TCK   TMS                              TDI                              TDO
+====  =====================================  ====  ===============================  ===============================  ===============================
+1     Test-Logic-Reset, then Run-Test/Idle   6     11111 0                          00000 0                          not compared
+2     IR scan of ``MBIST_CTRL`` (1000)       10    1100 0001 10                     0000 0001 00                     0000 1000 00
+3     DR scan of 0x1FFF (``START`` and       18    100 0000000000001 10             000 1111111111111 00             000, the old value (13 bits), 00
+      all twelve mask bits)
+4     wait in Run-Test/Idle                  100   0 for 100 TCK                    0 for 100 TCK                    0 for 100 TCK
+5     IR scan of ``MBIST_STATUS`` (1001)     10    1100 0001 10                     0000 1001 00                     0000 1000 00
+6     DR scan of the status                  29    100 00000000000000000000001 10   0 for 29 TCK                     000, the status (24 bits), 00
+7     while ``DONE`` reads 0, wait 100 TCK
+      in Run-Test/Idle and repeat step 6
+8     IR scan of ``MBIST_CTRL`` and DR       28    as steps 2 and 3                 0000 0001 00, then 000           as steps 2 and 3
+      scan of 13 zeros to clear ``START``                                           0000000000000 00
+====  =====================================  ====  ===============================  ===============================  ===============================
+
+``START`` rises on the last TCK of step 3, as the TAP passes from Update-DR to Run-Test/Idle. To test a subset of the macros, step 3 shifts ``1 + 2 * mask`` instead. Macro 5 alone is 0x041, applied as 1000001000000. Steps 1 to 6 take 173 TCK and step 8 another 28, so a passing test needs 201 TCK, 8.0 us at 25 MHz.
+
+The wait of step 4 is derived from the sequencer. From the synchronized ``START`` the test takes 1,641 core cycles to ``DONE``: one cycle to take the mask, a guard of 16 cycles for the ports' request gates that ends with the clear of the collars, 16 address loads and 1,601 accesses over the sixteen March elements, and a drain of 7 cycles for the results. The synchronizer adds one to two cycles, so ``DONE`` is set 1,642 to 1,643 cycles after the Update-DR, 1,931 ns at 850 MHz or 48.3 TCK at 25 MHz. ``DONE`` then passes two TCK flops, and the TAP sees it on the 50th rising edge of TCK after the Update-DR. Step 5 and the start of step 6 add 13 TCK before the status is captured, so the wait must be at least 38 TCK, and one of 37 reads ``RUNNING``. We wait 100 TCK, which captures the status 113 TCK (4.52 us) after the Update-DR, 2.3 times the time that the test needs. That covers a core clock down to 370 MHz.
+
+Every status value and length in this section was read on TDO from the RTL by ``make tap-test``, which runs this procedure with stuck cells placed in single macro models. The wait figures come from the same bench at a 1.176 ns core clock and a 40 ns TCK, with the wait shortened to 38 and 37 TCK and the core clock slowed to 2.7 and 2.8 ns.
+
+============================================================================  ============  ===========================================================
+outcome                                                                       MBIST_STATUS  reading
+============================================================================  ============  ===========================================================
+every macro passes                                                            0x000001      ``DONE``, no ``FAIL`` bit
+macro 5 has a stuck cell at address 0x13                                      0x54C081      ``FAIL`` 0x020, ``FIRST_ADDR`` 0x13, ``FIRST_MACRO`` 5
+macro 11 has a stuck cell at address 0x3F                                     0xBFE001      ``FAIL`` 0x800, ``FIRST_ADDR`` 0x3F, ``FIRST_MACRO`` 11
+macros 2 and 9 fail, macro 9 in an earlier read (0x05) than macro 2 (0x30)    0x914811      ``FAIL`` 0x204, ``FIRST_ADDR`` 0x05, ``FIRST_MACRO`` 9
+macros 3 and 10 fail in the same read at 0x2A                                 0x3A9021      ``FAIL`` 0x408, ``FIRST_ADDR`` 0x2A, ``FIRST_MACRO`` 3
+macro 5 fails with its mask bit clear (mask 0xFDF)                            0x000001      a masked macro is not reported
+read taken before the test has finished                                       0x000002      ``RUNNING``, so read again after the wait
+a read held open while the router keeps ``s0_axi_rready`` low                 0x000002      ``RUNNING`` with no timeout, and ``DONE`` once the table empties
+``START`` set while ``rst_n`` is low                                          0x000000      the core has not taken ``START``, and the test runs once the core leaves reset
+Test-Logic-Reset after ``START``                                              0x000000      ``MBIST_CTRL`` reads 0, and the test has stopped
+``START`` cleared after the test                                              0x000000      status cleared
+============================================================================  ============  ===========================================================
+
+``DONE`` not reached reads in one of two ways. ``RUNNING`` that stays set means that the test waits for a table to empty, or that ``clk`` stopped during the test. A transaction that is still open ends by its timeout unless the router holds back its response, because router backpressure is not counted. A status of zero with ``START`` set means that the core has not taken ``START``, either because ``rst_n`` is low or ``clk`` is stopped, or because a Test-Logic-Reset has cleared it (``MBIST_CTRL`` then reads 0).
 
 Requests that meet
 ------------------

@@ -288,4 +288,4 @@ The chains are stitched after global placement, when the placer has already buff
 
 Memory BIST: ``tmon_mbist_seq`` broadcasts the March step to every collar through one pipeline register per port. Each collar generates addresses and data, compares its memory's read data locally and keeps a sticky fail flag and its first failing address. The sequencer collects the results for the TAP. All twelve collars run every test, because the step is one broadcast; the mask selects which results count.
 
-The step is eight bits: an operation in bits 7 to 5 (idle, clear, load, read, write, read with a write to the previous address, write alone), the checkerboard background in bit 4, data inversion in bit 3, the write mask in bits 2 and 1 (all bits, checkerboard, inverse checkerboard) and address advance in bit 0. The data at address ``a`` is the checkerboard word (``0x5555...`` at even addresses, ``0xAAAA...`` at odd) or zero, inverted when bit 3 is set. The sixteen elements are March C- on the checkerboard background (six elements), March C- on the solid background (six), a masked write of ones through the checkerboard mask and its read-back with the inverse mask, a read of ones while writing zeros to the previous address, and a final read of zeros. The read-while-write element uses the solid background, because neighbouring checkerboard words are each other's inverse and would hide a read corrupted by the write. A run is 1,601 accesses with 16 loads and one clear, and 1,643 cycles from the synchronized start.
+The step is eight bits: an operation in bits 7 to 5 (idle, clear, load, read, write, read with a write to the previous address, write alone), the checkerboard background in bit 4, data inversion in bit 3, the write mask in bits 2 and 1 (all bits, checkerboard, inverse checkerboard) and address advance in bit 0. The data at address ``a`` is the checkerboard word (``0x5555...`` at even addresses, ``0xAAAA...`` at odd) or zero, inverted when bit 3 is set. The sixteen elements are March C- on the checkerboard background (six elements), March C- on the solid background (six), a masked write of ones through the checkerboard mask and its read-back with the inverse mask, a read of ones while writing zeros to the previous address, and a final read of zeros. The read-while-write element uses the solid background, because neighbouring checkerboard words are each other's inverse and would hide a read corrupted by the write. A run is 1,601 accesses with 16 loads and one clear, and 1,641 cycles from the synchronized start to ``DONE``, so 1,642 to 1,643 cycles from ``START`` in the TAP, as the synchronizer takes one or two.

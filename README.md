@@ -51,6 +51,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 | `make xcheck`, `make scan-shift` | the four-state reset simulation in Icarus; the scan shift simulation through all 16 chains of the routed netlist |
 | `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test`, `make mutant-proofs-test` | each own check on a bad input, where it must fail |
 | `make mutant-proofs` | the two SBY proofs that mutant 111 changes no outcome (about 10 s) |
+| `make tap-test`, `make tap-test-bad` | the memory BIST procedure of the interface document (section TAP) through the TAP pins of the RTL, with stuck cells in single macros, against 56 expected TDO values (about 20 s); the bad case expects two wrong values |
 | `make reconnect-race` | a read and a write issued around the cycle in which a severed port reconnects; fails on the frozen RTL (Known limits) |
 | `make model` | the Murphi models, outside CI (about eight minutes) |
 
