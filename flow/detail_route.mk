@@ -7,8 +7,12 @@
 # the same design routed from the same global routes reached none in its
 # seventh pass (record flow-14). Antenna repair after the route runs as
 # the flow has it, and reroutes only when a net breaks the rule.
-# Threads are pinned, so that a route repeats exactly.
-ROUTE_THREADS := 12
+# Threads are pinned, so that a route repeats exactly. On jemalloc the
+# router's memory follows its threads: its first pass on 12 threads swung
+# between 13 and 34 GB from one tenth to the next and peaked at 41.5 GB
+# (run 27), over the 40 GB of a machine without swap. Eight threads keep
+# the peak near two thirds of that.
+ROUTE_THREADS := 8
 # The router runs on jemalloc, which hands freed memory back to the system
 # within a second, where the C library's allocator kept it: with the same
 # database and threads, the first pass gave the same markers at each step
