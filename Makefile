@@ -168,6 +168,7 @@ handoff: flow-final flow-scan
 			ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/tmon_abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
 	done
 	rm $(HANDOFF)/tmon_abstract.sdc
+	$(MAKE) --no-print-directory handoff-lef-check
 
 # The committed pictures carry no date, so a rebuild that draws the same
 # layout leaves them as they are.
@@ -286,7 +287,7 @@ signoff:
 
 .PHONY: signoff-rest
 signoff-rest:
-	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race tap-test tap-test-bad
+	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race tap-test tap-test-bad handoff-lef-test
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
@@ -295,6 +296,7 @@ signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
 include mk/xcheck.mk
+include mk/handoff_layout.mk
 include mk/handoff_tap.mk
 include tests/proofs/proofs.mk
 include tests/reconnect/reconnect.mk

@@ -39,6 +39,38 @@ Clocks and resets
 * ``trst_n`` must be asserted at power-up. It acts without ``tck``.
 * ``ring_rst_n`` may be asserted alone. The ring controller loses the access in flight and must time it out.
 
+Scan
+----
+
+The 16 scan chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold every core and ring flip-flop except the TAP's and the reset synchronizers'. Because they are stitched in placement order, their contents change with the layout, and the test program must take them from the scan chain description in the hand-off (``tmon_scan_chains.txt``). ``make flow-scan`` writes it from the final database and from the constraints of each mode, and the scan shift simulation of the routed netlist (``make scan-shift``) reads from it the chains, the shift clock period and the levels of ``scan_en`` and ``test_mode``, so the two cannot drift apart.
+
+=========  ===========  =============  ===========  ============
+mode       ``scan_en``  ``test_mode``  ``clk``      ``ring_clk``
+=========  ===========  =============  ===========  ============
+func       0            0              850 MHz      100 MHz
+shift      1            1              100 MHz      100 MHz
+capture    0            1              850 MHz      100 MHz
+bist       0            0              850 MHz      100 MHz
+=========  ===========  =============  ===========  ============
+
+In shift both clocks must come from one tester clock.
+
+Every scan flop shifts on the rising edge of its clock. A bit applied to ``scan_in`` before a rising edge is taken by the chain's first flop at that edge and appears at ``scan_out`` after the chain's length in edges, complemented if the chain is inverting (the scan flops have only an inverted output). Where a chain passes from ``ring_clk`` to ``clk`` flops it goes through a lockup latch, which is open while its clock is low and adds no shift cycle. The tester should apply ``scan_in`` after the falling edge and sample ``scan_out`` before the next rising edge.
+
+The description is plain text. Lines that begin with ``#`` are comments, and an indented record belongs to the ``mode`` or ``chain`` record above it. Periods are in ps, and instance names keep the layout database's escapes (``due\[1\]``).
+
+===============================================================  ==========================================================
+record                                                           meaning
+===============================================================  ==========================================================
+``format tmon_scan_chains 2``                                    the first record, and a reader refuses any other format
+``mode M scan_en E test_mode T``                                 mode M (func, shift, capture or bist) and the levels it holds
+``clock C P ps F MHz``                                           clock C of the mode, period P from the mode's constraints
+``chain N scan_in[N] scan_out[N] length L inverting``            chain N of L flops, ``inverting`` if ``scan_out`` gives the complement of the bit shifted in
+``flop K I C V``                                                 flop K of the chain (0 next to ``scan_in``), instance I on clock C, with V = 1 if it holds the complement of the bit applied to ``scan_in``
+``lockup I C after K``                                           lockup latch I on clock C between flops K and K + 1
+``unscanned I C``                                                a flip-flop off the chains, on clock C
+===============================================================  ==========================================================
+
 Register ring
 -------------
 

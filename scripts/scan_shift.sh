@@ -25,7 +25,7 @@ ls "$kit"/asap7sc7p5t_*_RVT_*.v > /dev/null 2>&1 || fail "no cell models in $kit
 command -v iverilog > /dev/null || fail "iverilog is not on PATH"
 mkdir -p "$out/cells"
 out=$(realpath "$out")
-rm -f "$out"/scan_out.txt "$out"/sim.log "$out"/build.log "$out"/scan_shift.vvp
+rm -f "$out"/scan_out.txt "$out"/flop_states.txt "$out"/sim.log "$out"/build.log "$out"/scan_shift.vvp
 
 # CELL MODELS
 # The kit has Verilog for its RVT cells only. The LVT and SLVT copies take the
@@ -65,13 +65,26 @@ CHAINS = 16
 EXTRA = 20
 
 # DESCRIPTION
-header = re.compile(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) (inverting|non-inverting)$")
-flop = re.compile(r"flop (\d+) (\S+) (\S+)$")
-lockup = re.compile(r"lockup (\S+) (\S+)$")
-unscanned = re.compile(r"unscanned (\S+) (\S+)$")
+# Format 2 of the chain description (integration notes, section Scan). The
+# shift clock and the levels of scan_en and test_mode are taken from its
+# shift mode, so the bench shifts as the description says.
+record = {
+    "format": re.compile(r"format tmon_scan_chains (\d+)$"),
+    "mode": re.compile(r"mode (\w+) scan_en ([01]) test_mode ([01])$"),
+    "chain": re.compile(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+) (inverting|non-inverting)$"),
+    "unscanned": re.compile(r"unscanned (\S+) (\S+)$"),
+}
+member = {
+    "clock": re.compile(r"clock (\w+) (\d+(?:\.\d+)?) ps (\d+(?:\.\d+)?) MHz$"),
+    "flop": re.compile(r"flop (\d+) (\S+) (\S+) ([01])$"),
+    "lockup": re.compile(r"lockup (\S+) (\S+) after (\d+)$"),
+}
+parent = {"clock": "mode", "flop": "chain", "lockup": "chain"}
+version = None
+modes = {}
 chains = {}
 outside = 0
-current = None
+current = (None, None)
 errors = []
 with open(description) as text:
     for number, line in enumerate(text, 1):
@@ -79,33 +92,62 @@ with open(description) as text:
         body = line.strip()
         if not body or body.startswith("#"):
             continue
-        match = header.match(body)
-        if match and not line.startswith(" "):
+        table = member if line.startswith(" ") else record
+        kind, match = next(((name, found) for name, pattern in table.items()
+                            if (found := pattern.match(body))), (None, None))
+        if kind is None or (kind in parent and current[0] != parent[kind]):
+            errors.append(f"line {number}: cannot parse '{line}'")
+            continue
+        if kind != "format" and version is None:
+            errors.append(f"line {number}: no format record before '{body}'")
+            version = 0
+        if kind == "format":
+            if version is not None:
+                errors.append(f"line {number}: a second format record")
+            version = int(match.group(1))
+            current = (None, None)
+        elif kind == "mode":
+            name = match.group(1)
+            if name in modes:
+                errors.append(f"line {number}: mode {name} is described twice")
+            modes[name] = {"scan_en": match.group(2), "test_mode": match.group(3), "clocks": {}}
+            current = ("mode", modes[name])
+        elif kind == "clock":
+            name, period, frequency = match.group(1), float(match.group(2)), float(match.group(3))
+            if period <= 0 or abs(1e6 / period - frequency) > 0.006:
+                errors.append(f"line {number}: clock {name} has {period} ps but {frequency} MHz")
+            current[1]["clocks"][name] = period
+        elif kind == "chain":
             chain, scan_in, scan_out, length = (int(value) for value in match.groups()[:4])
             if chain in chains:
                 errors.append(f"line {number}: chain {chain} is described twice")
-            current = chains[chain] = {
+            chains[chain] = {
                 "scan_in": scan_in, "scan_out": scan_out, "length": length,
-                "inverting": match.group(5) == "inverting", "flops": 0, "lockups": 0,
+                "inverting": match.group(5) == "inverting", "flops": [], "lockups": 0,
             }
-            continue
-        match = flop.match(body)
-        if match and current is not None and line.startswith(" "):
-            if int(match.group(1)) != current["flops"]:
+            current = ("chain", chains[chain])
+        elif kind == "flop":
+            if int(match.group(1)) != len(current[1]["flops"]):
                 errors.append(f"line {number}: flop {match.group(1)} is out of order")
-            current["flops"] += 1
-            continue
-        match = lockup.match(body)
-        if match and current is not None and line.startswith(" "):
-            current["lockups"] += 1
-            continue
-        match = unscanned.match(body)
-        if match and not line.startswith(" "):
-            current = None
+            current[1]["flops"].append([match.group(2), int(match.group(4))])
+        elif kind == "lockup":
+            if int(match.group(3)) != len(current[1]["flops"]) - 1:
+                errors.append(f"line {number}: lockup {match.group(1)} is not after the flop before it")
+            current[1]["lockups"] += 1
+        else:
             outside += 1
-            continue
-        errors.append(f"line {number}: cannot parse '{line}'")
+            current = (None, None)
 
+if version != 2:
+    errors.append(f"format {version} is described, not format 2")
+for name in ("func", "shift", "capture", "bist"):
+    if name not in modes:
+        errors.append(f"mode {name} is not described")
+# The bench drives clk and ring_clk from one shift clock, as the tester does.
+shift = modes.get("shift", {"clocks": {}})
+periods = {shift["clocks"].get(name) for name in ("clk", "ring_clk")}
+if None in periods or len(periods) != 1:
+    errors.append(f"shift mode gives clk and ring_clk the periods {sorted(shift['clocks'].items())}, not one period")
 if sorted(chains) != list(range(CHAINS)):
     errors.append(f"chains {sorted(chains)} are described, not 0 to {CHAINS - 1}")
 for key in ("scan_in", "scan_out"):
@@ -113,12 +155,15 @@ for key in ("scan_in", "scan_out"):
     if ports != list(range(CHAINS)):
         errors.append(f"the chains use {key} bits {ports}, not each of 0 to {CHAINS - 1} once")
 for number, chain in sorted(chains.items()):
-    if chain["length"] < 1 or chain["flops"] != chain["length"]:
-        errors.append(f"chain {number} has length {chain['length']} but lists {chain['flops']} flops")
+    if chain["length"] < 1 or len(chain["flops"]) != chain["length"]:
+        errors.append(f"chain {number} has length {chain['length']} but lists {len(chain['flops'])} flops")
 if errors:
     for error in errors:
         print(f"description: {error}")
     sys.exit(1)
+shift_period = shift["clocks"]["clk"] / 1000
+print(f"shift mode: scan_en {shift['scan_en']}, test_mode {shift['test_mode']}, "
+      f"clk and ring_clk from one clock of {shift_period:g} ns ({1e3 / shift_period:.2f} MHz)")
 
 # PATTERN
 # One pseudo-random stream per scan input, the same on every run.
@@ -150,10 +195,15 @@ if not required <= names:
     sys.exit(1)
 
 # BENCH
-# Both functional clocks come from the one shift clock. scan_in changes after
-# the falling edge and scan_out is sampled before the next rising edge, so a
-# lockup latch, open while its clock is low, has settled by then.
-levels = {"rst_n": "1'b1", "ring_rst_n": "1'b1", "trst_n": "1'b0", "scan_en": "1'b1", "test_mode": "1'b1"}
+# Both functional clocks come from the one shift clock, high for the first
+# half of each period. scan_in changes a tenth of a period after the falling
+# edge and scan_out is sampled a tenth before the next rising edge, so a
+# lockup latch, open while its clock is low, has settled by then. After the
+# last edge the bench writes the QN of every flop of each chain in shift
+# order.
+levels = {"rst_n": "1'b1", "ring_rst_n": "1'b1", "trst_n": "1'b0",
+          "scan_en": f"1'b{shift['scan_en']}", "test_mode": f"1'b{shift['test_mode']}"}
+half, tenth = shift_period / 2, shift_period / 10
 lines = ["`timescale 1ns/1ps", "module tmon_scan_shift_tb;", "  reg shift_clock = 1'b0;"]
 for direction, width, name in ports:
     if name in ("clk", "ring_clk"):
@@ -171,12 +221,23 @@ lines += [
     f'    $readmemb("{out}/pattern.mem", pattern);',
     f'    log = $fopen("{out}/scan_out.txt", "w");',
     "    scan_in = pattern[0];",
+    f"    #{half:.3f};",
     f"    for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin",
-    "      #5 shift_clock = 1'b1;",
-    "      #5 shift_clock = 1'b0;",
-    f"      #1 if (cycle < {cycles}) scan_in = pattern[cycle];",
-    '      #3 $fdisplay(log, "%0d %b", cycle, scan_out);',
+    "      shift_clock = 1'b1;",
+    f"      #{half:.3f} shift_clock = 1'b0;",
+    f"      #{tenth:.3f} if (cycle < {cycles}) scan_in = pattern[cycle];",
+    f'      #{3 * tenth:.3f} $fdisplay(log, "%0d %b", cycle, scan_out);',
+    f"      #{tenth:.3f};",
     "    end",
+    "    $fclose(log);",
+    f'    log = $fopen("{out}/flop_states.txt", "w");',
+]
+# The description keeps the layout database's escapes, as in due\[1\], and
+# the netlist writes such an instance as an escaped identifier.
+for number, chain in sorted(chains.items()):
+    states = ", ".join("dut.\\" + re.sub(r"\\(.)", r"\1", name) + " .QN" for name, _ in chain["flops"])
+    lines.append(f'    $fdisplay(log, "{number} %b", {{{states}}});')
+lines += [
     "    $fclose(log);",
     f'    $display("shifted {cycles} cycles");',
     "    $finish;",
@@ -250,7 +311,7 @@ def mismatches(scan_in, scan_out, length, inverting):
             wrong.append(cycle)
     return wrong
 
-failed = 0
+failed = set()
 for number, chain in sorted(chains.items()):
     scan_in, scan_out, length, inverting = chain["scan_in"], chain["scan_out"], chain["length"], chain["inverting"]
     kind = "inverting" if inverting else "non-inverting"
@@ -260,7 +321,7 @@ for number, chain in sorted(chains.items()):
     if not wrong:
         print(f"pass: {name}, {compared} bits")
         continue
-    failed += 1
+    failed.add(number)
     first = wrong[0]
     print(f"FAIL: {name}: {len(wrong)} of {compared} bits wrong, first at shift cycle {first} "
           f"(got {output_bit(first, scan_out)})")
@@ -272,8 +333,36 @@ for number, chain in sorted(chains.items()):
     else:
         print(f"  scan_out[{scan_out}] matches no length of 1 to {cycles - 20} flops: the chain is broken")
 
+# FLOPS IN SHIFT ORDER
+# After the last edge, flop k of a chain holds the bit applied before edge
+# cycles - k, complemented where the description says so, and shows it
+# inverted on QN.
+states = {}
+with open(f"{out}/flop_states.txt") as text:
+    for line in text:
+        fields = line.split()
+        if len(fields) != 2 or not fields[0].isdigit():
+            print(f"SCAN SHIFT FAIL: cannot parse flop states '{line.strip()}'")
+            sys.exit(1)
+        states[int(fields[0])] = fields[1]
+for number, chain in sorted(chains.items()):
+    flops = chain["flops"]
+    name = f"flops of chain {number}"
+    if len(states.get(number, "")) != len(flops):
+        print(f"FAIL: {name}: {len(states.get(number, ''))} states written for {len(flops)} flops")
+        failed.add(number)
+        continue
+    wrong = [index for index, (instance, inverted) in enumerate(flops)
+             if states[number][index] != str(1 - (pattern[cycles - 1 - index][chain["scan_in"]] ^ inverted))]
+    if not wrong:
+        print(f"pass: {name} hold their bits in the described order and inversion, {len(flops)} flops")
+        continue
+    failed.add(number)
+    print(f"FAIL: {name}: {len(wrong)} of {len(flops)} hold the wrong bit after the last shift, "
+          f"first flop {wrong[0]} ({flops[wrong[0]][0]})")
+
 if failed:
-    print(f"SCAN SHIFT FAIL: {failed} of {len(chains)} chains")
+    print(f"SCAN SHIFT FAIL: {len(failed)} of {len(chains)} chains")
     sys.exit(1)
 print(f"SCAN SHIFT PASS: {len(chains)} chains, {cycles} shift cycles")
 PYTHON
