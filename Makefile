@@ -112,9 +112,13 @@ $(ECO_SPEF): $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_extract.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$@
 
+# The ECO stage keeps the C library's allocator. Under jemalloc its first
+# incremental global route stopped with a segmentation fault in
+# dbNet::getSignalWireCount on run 28's routed database, twice, and ran
+# through without it.
 $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(SRC_COPY)/flow/eco.tcl \
 		$(SRC_COPY)/flow/eco.mk $(SRC_COPY)/flow/port_registers.tcl
-	$(ROUTE_MALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
 
