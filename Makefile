@@ -162,7 +162,6 @@ handoff: flow-final flow-scan
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/tmon.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/tmon.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/tmon.spef
-	for mode in func shift capture bist; do cp constraints/tmon_$$mode.sdc $(HANDOFF)/; done
 	cp flow/pin_order.cfg $(HANDOFF)/tmon_pin_order.cfg
 	awk '/^TAP$$/ { keep = 1 } /^Requests that meet$$/ { keep = 0 } keep' doc/interface.rst > $(HANDOFF)/tmon_tap_instructions.rst
 	grep -q "MBIST_STATUS" $(HANDOFF)/tmon_tap_instructions.rst
@@ -172,7 +171,12 @@ handoff: flow-final flow-scan
 			ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/tmon_abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) || exit 1; \
 	done
 	rm $(HANDOFF)/tmon_abstract.sdc
-	$(MAKE) --no-print-directory handoff-lef-check
+	$(MAKE) --no-print-directory handoff-sdc handoff-liberty handoff-lef
+
+# Each view read back and held to the design (mk/handoff_timing.mk,
+# mk/handoff_layout.mk).
+.PHONY: handoff-check
+handoff-check: handoff-lef-check handoff-timing-check
 
 # The committed pictures carry no date, so a rebuild that draws the same
 # layout leaves them as they are.
@@ -283,15 +287,17 @@ ci-early: ci-layout
 # frozen RTL and is listed in signoff/pending). Every step runs, and make
 # fails at the end if any step failed.
 .PHONY: signoff signoff-run signoff-bist-ir
-# After the flow, the sign-off run takes 11 cores, and the hand-off views
-# and the other steps run one at a time beside it on the rest.
+# After the flow and the hand-off views, which sign-off compares with their
+# committed copies, the sign-off run takes 11 cores, and the checks of the
+# views and the other steps run beside it on the rest.
 signoff:
-	$(MAKE) -k flow; flow=$$?; \
+	$(MAKE) -k flow handoff; flow=$$?; \
 	$(MAKE) -k -j 2 signoff-run signoff-rest && exit $$flow
 
 .PHONY: signoff-rest
 signoff-rest:
-	$(MAKE) -k handoff signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race tap-test tap-test-bad handoff-lef-test
+	$(MAKE) -k handoff-check signoff-bist-ir xcheck scan-shift mutant-proofs reconnect-race tap-test tap-test-bad \
+		handoff-lef-test handoff-timing-test HANDOFF_JOBS=2
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
@@ -300,6 +306,7 @@ signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
 include mk/xcheck.mk
+include mk/handoff_timing.mk
 include mk/handoff_layout.mk
 include mk/handoff_tap.mk
 include tests/proofs/proofs.mk

@@ -13,7 +13,7 @@
 # (run 27), over the 40 GB of a machine without swap. Eight threads keep
 # the peak near two thirds of that.
 ROUTE_THREADS := 8
-# The route stage runs on jemalloc, which hands freed memory back to the system
+# The router runs on jemalloc, which hands freed memory back to the system
 # within a second, where the C library's allocator kept it: with the same
 # database and threads, the first pass gave the same markers at each step
 # and its memory at 60% fell from 37.5 to 18.3 GB, and it ran in two

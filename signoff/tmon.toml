@@ -90,6 +90,17 @@ scheme = "qualified"
 from = ["u_tap.ctrl", "u_mbist.fail_flags", "u_mbist.first_addr", "u_mbist.first_macro"]
 reason = "the BIST mask is taken on the synchronized start, and the results are read only behind the synchronized done, while the other side holds them"
 
+# HAND-OFF VIEWS
+# make handoff writes the timing models and the LEF abstract, and their
+# committed copies must equal them.
+[[rebuilt]]
+committed = "handoff/tmon_*.lib"
+built = "build/handoff/tmon_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tmon.lef"
+built = "build/handoff/tmon.lef"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "tmon_ring_cdc"
