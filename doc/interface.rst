@@ -35,30 +35,30 @@ On the router side AW, W and AR are inputs and B and R are outputs, with the rea
 Other pins
 ~~~~~~~~~~
 
-====================  =========  ==========  ===============================================================
-pin                   direction  clock       function
-====================  =========  ==========  ===============================================================
-``clk``               in                     core clock, 850 MHz
-``rst_n``             in         async       core reset, active low
-``ring_clk``          in                     register ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``        in         async       ring reset, active low
-``tck``               in                     TAP clock, up to 25 MHz, asynchronous to ``clk``
-``trst_n``            in         async       TAP reset, active low, acts without ``tck``
-``fault_irq``         out        clk         interrupt to the safety controller, level
-``fault_severed[2]``  out        clk         port ``p`` is severed
-``tgt_rst_req[2]``    out        clk         reset request for the target of port ``p``, active high
-``ring_in_valid``     in         ring_clk    ring word valid from the upstream node
-``ring_in_data[31]``  in         ring_clk    ring word from the upstream node
-``ring_out_valid``    out        ring_clk    ring word valid to the downstream node
-``ring_out_data[31]`` out        ring_clk    ring word to the downstream node
-``ring_node_id[3:0]`` in         static      this block's node number on the ring, a strap
-``tms``, ``tdi``      in         tck         IEEE 1149.1 test mode select and data in, sampled on the rising edge
-``tdo``               out        tck         IEEE 1149.1 data out, changes on the falling edge
-``scan_in[15:0]``     in         clk         scan chain inputs
-``scan_out[15:0]``    out        clk         scan chain outputs, tied low in the RTL until scan is stitched
-``scan_en``           in         clk         scan shift enable, 0 in mission mode
-``test_mode``         in         static      1 in scan test, 0 in mission mode and during memory BIST
-====================  =========  ==========  ===============================================================
+======================  =========  ==========  ===============================================================
+pin                     direction  clock       function
+======================  =========  ==========  ===============================================================
+``clk``                 in                     core clock, 850 MHz
+``rst_n``               in         async       core reset, active low
+``ring_clk``            in                     register ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``          in         async       ring reset, active low
+``tck``                 in                     TAP clock, up to 25 MHz, asynchronous to ``clk``
+``trst_n``              in         async       TAP reset, active low, acts without ``tck``
+``fault_irq``           out        clk         interrupt to the safety controller, level
+``fault_severed[2]``    out        clk         port ``p`` is severed
+``tgt_rst_req[2]``      out        clk         reset request for the target of port ``p``, active high
+``ring_in_valid``       in         ring_clk    ring word valid from the upstream node
+``ring_in_data[31]``    in         ring_clk    ring word from the upstream node
+``ring_out_valid``      out        ring_clk    ring word valid to the downstream node
+``ring_out_data[31]``   out        ring_clk    ring word to the downstream node
+``ring_node_id[3:0]``   in         static      this block's node number on the ring, a strap
+``tms``, ``tdi``        in         tck         IEEE 1149.1 test mode select and data in, sampled on the rising edge
+``tdo``                 out        tck         IEEE 1149.1 data out, changes on the falling edge
+``scan_in[15:0]``       in         clk         scan chain inputs
+``scan_out[15:0]``      out        clk         scan chain outputs, tied low in the RTL until scan is stitched
+``scan_en``             in         clk         scan shift enable, 0 in mission mode
+``test_mode``           in         static      1 in scan test, 0 in mission mode and during memory BIST
+======================  =========  ==========  ===============================================================
 
 Bus widths in the table are written as the index of their top bit.
 
@@ -187,24 +187,24 @@ address  name            access  reset        fields
 Port registers
 ~~~~~~~~~~~~~~
 
-======  ================  ======  ==========  =================================================================================
-offset  name              access  reset       fields
-======  ================  ======  ==========  =================================================================================
-0x00    ``CTRL``          RW      0x0         [0] ``RECONNECT``: write 1 to ask for reconnection, reads 1 while the request waits;
-                                              [1] ``FORCE_SEVER``: write 1 to sever the port (kind ``FORCED``), reads 0
-0x04    ``STATUS``        RO      (varies)    [0] severed; [1] target reset active; [2] connected; [3] read table empty;
-                                              [4] write table empty; [14:8] open reads; [22:16] open writes
-0x08    ``PRESCALE``      RW      0x4         [3:0] ``PRESCALE``: one tick every ``2^PRESCALE`` counted cycles
-0x0C    ``BUDGET_R``      RW      0x0110      [5:0] ``BASE_R`` ticks; [13:8] ``BEAT_R`` ticks per owed beat
-0x10    ``BUDGET_B``      RW      0x0110      [5:0] ``BASE_B`` ticks; [13:8] ``RESP_B`` ticks per owed response
-0x14    ``BUDGET_W``      RW      0x100100    [15:0] ``BASE_W`` cycles; [23:16] ``BEAT_W`` cycles per beat
-0x18    ``ADDR_WAIT``     RW      0x04000400  [15:0] ``AR_WAIT`` cycles; [31:16] ``AW_WAIT`` cycles
-0x1C    ``TGT_RST_LEN``   RW      0x40        [15:0] target reset length in cycles (0 acts as 1)
-0x20    ``FAULT_INFO``    RO      0x0         [31] valid; [27:24] kind; [23:16] ID; [13:8] entry; [7] table (0 read, 1 write);
-                                              [6] entry field valid
-0x24    ``FAULT_ADDR_LO`` RO      0x0         [31:0] address bits 31:0 of the faulting transaction, when the entry is valid
-0x28    ``FAULT_ADDR_HI`` RO      0x0         [7:0] address bits 39:32
-======  ================  ======  ==========  =================================================================================
+======  ==================  ======  ==========  =================================================================================
+offset  name                access  reset       fields
+======  ==================  ======  ==========  =================================================================================
+0x00    ``CTRL``            RW      0x0         [0] ``RECONNECT``: write 1 to ask for reconnection, reads 1 while the request waits;
+                                                [1] ``FORCE_SEVER``: write 1 to sever the port (kind ``FORCED``), reads 0
+0x04    ``STATUS``          RO      (varies)    [0] severed; [1] target reset active; [2] connected; [3] read table empty;
+                                                [4] write table empty; [14:8] open reads; [22:16] open writes
+0x08    ``PRESCALE``        RW      0x4         [3:0] ``PRESCALE``: one tick every ``2^PRESCALE`` counted cycles
+0x0C    ``BUDGET_R``        RW      0x0110      [5:0] ``BASE_R`` ticks; [13:8] ``BEAT_R`` ticks per owed beat
+0x10    ``BUDGET_B``        RW      0x0110      [5:0] ``BASE_B`` ticks; [13:8] ``RESP_B`` ticks per owed response
+0x14    ``BUDGET_W``        RW      0x100100    [15:0] ``BASE_W`` cycles; [23:16] ``BEAT_W`` cycles per beat
+0x18    ``ADDR_WAIT``       RW      0x04000400  [15:0] ``AR_WAIT`` cycles; [31:16] ``AW_WAIT`` cycles
+0x1C    ``TGT_RST_LEN``     RW      0x40        [15:0] target reset length in cycles (0 acts as 1)
+0x20    ``FAULT_INFO``      RO      0x0         [31] valid; [27:24] kind; [23:16] ID; [13:8] entry; [7] table (0 read, 1 write);
+                                                [6] entry field valid
+0x24    ``FAULT_ADDR_LO``   RO      0x0         [31:0] address bits 31:0 of the faulting transaction, when the entry is valid
+0x28    ``FAULT_ADDR_HI``   RO      0x0         [7:0] address bits 39:32
+======  ==================  ======  ==========  =================================================================================
 
 The fault record holds the first fault after connection. Its ID is the offending beat's or transaction's ID (zero for ``FORCED`` and for unstable router requests, where the ID itself may be the field that changed). The entry is the open transaction that the fault concerns, where there is one: the read or write that timed out, the oldest read of the ID for ``R_LAST`` and ``R_UNEXPECTED`` of a read not yet accepted by the target, the oldest write of the ID for ``B_UNEXPECTED`` of a write whose last W beat the target has not accepted, and the burst being written for ``W_LAST`` and ``TIMEOUT_W``. The address fields hold that entry's address, and are valid within 8 cycles of the sever.
 

@@ -34,6 +34,9 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 23   clean checkout, new machine (flow-13)   GDS, own checks  +29.9      0.00       +3.0       0         0      --          51.6%        1.59%
 24   fixes at their causes (flow-14)         GDS, timing      +37.9      0.00       +5.1       0         0      --          51.9%        --
 25   CI flow with the new stitching          global place     --         --         --         --        --     --          47.2%        --
+26   run 24 from 3_4, fanout bound unused    detailed place   --         --         --         --        --     --          --           --
+27   clean checkout, fanout bound (flow-15)  detailed route   +11.5      0.00       --         0         --     --          --           --
+28   clean checkout, 8 route threads         GDS, sign-off    +28.8      0.00       +5.2       0         0      --          52.2%        2.37%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
