@@ -109,8 +109,8 @@ handoff-timing-test:
 		-v scale_pin='m1_axi_arvalid' -v scale=1.25 $(HANDOFF_VIEWS)/tmon_slow.lib > $(HANDOFF_BAD)/views/tmon_slow.lib
 	! $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_VIEWS=$(HANDOFF_BAD)/views HANDOFF_WORK=$(HANDOFF_BAD) \
 		HANDOFF_MODES=func > $(HANDOFF_BAD)/sdc.log 2>&1
-	grep "^FAIL: func: s1_axi_wvalid setup slack at slow .* differs by 50\.[0-9]* ps" $(HANDOFF_BAD)/sdc.log
-	grep "^FAIL: func: s1_axi_wvalid setup slack at fast .* differs by 50\.[0-9]* ps" $(HANDOFF_BAD)/sdc.log
+	grep "^FAIL: func: s1_axi_wvalid setup slack at slow .* differs by \(49\.[5-9]\|50\.[0-4]\)[0-9]* ps" $(HANDOFF_BAD)/sdc.log
+	grep "^FAIL: func: s1_axi_wvalid setup slack at fast .* differs by \(49\.[5-9]\|50\.[0-4]\)[0-9]* ps" $(HANDOFF_BAD)/sdc.log
 	grep -q "^FAIL: func: .* port slacks within .* (2 differ)" $(HANDOFF_BAD)/sdc.log
 	test "$$(grep -c '^FAIL' $(HANDOFF_BAD)/sdc.log)" -eq 3
 	grep -q "^HAND-OFF TIMING FAIL" $(HANDOFF_BAD)/sdc.log

@@ -4,9 +4,9 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 ![Routed layout](runs/tmon_routed.png)
 
-The picture is the routed design of run 21 (`runs/runs.rst`), as drawn again from run 23's clean rebuild with the same pixels, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the placed design that runs 19 to 21 started from (run 16).
+The picture is the routed design of run 28 (`runs/runs.rst`), on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is run 28's placed design.
 
-**Status: SIGNOFF PASS on run 21; the flow has changed since (run 24), and the whole sign-off run has not been run on the new flow.** Run 21 took the frozen RTL and outline through scan, the clock tree, global and detailed route and an ECO stage that routed the whole design again, and the whole `signoff run signoff/tmon.toml`, every check in func, shift, capture and bist, gave SIGNOFF PASS (record flow-12): setup +29.9 ps at SS and hold +3.0 ps at FF in every mode, no router or DRC marker, IR 1.62%. A fresh clone on a new machine repeated its flow figure for figure (run 23, record flow-13). Run 24 (record flow-14) fixes each of that ECO's edits in the stage of its cause: the scan ports get their buffers when the chains are stitched, the clock tree stage balances the port registers, repair aims 30% under the slew limit, and the route stage runs until the router has no marker (zero after seven passes). Its ECO stage keeps the route's wires and routes only the nets of the cells that it adds; it mended hold by ten threshold-voltage swaps to the stated 5 ps margin and split one 140-load net. Sign-off's timing of its final database (`signoff run --only timing`) gives setup +37.9 ps at SS and hold +5.1 ps at FF in every mode, and the flow's own checks give utilization 51.9% and 659 SLVT cells of 121,726. The route of the six split buffers stopped with DRT-1231 on a pin that no edit had touched, so run 24's final database is the ECO stage's output before the split, and 21 loads of that net stay up to 7 ps over the 320 ps slew limit, which sign-off's electrical check fails. `make signoff` from a clean checkout with the new flow is the open `release` row of `signoff/pending`. CI's checks pass (run 22), and its flow checks and early check passed again with the new stitching (run 25).
+**Status: the whole sign-off run of run 28 has passed every check that has ended; its last checks were still running when this was written.** Run 28 is `make signoff` in a fresh clone of commit 422fe7b with an empty build folder (record flow-15). Its flow routed to zero markers in the route stage itself, on 8 threads, and the placement's repair now holds every net to 64 loads, so no pin is over its slew or capacitance limit after extraction and the ECO stage adds no split. Its ECO stage then stopped with a segmentation fault in the incremental global route under jemalloc, so the ECO stage now runs on the C library's allocator (commit 6bcea83), and run 28 was carried on by hand from that stage in the same build at commit e84398f. The ECO stage made 37 threshold-voltage swaps and added 9 hold buffers, and rerouted only their 13 nets, keeping every other wire. Sign-off's timing gives setup +33.1 ps at SS in func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode. The route stage peaked at 40,721 MB and the ECO stage's route at 46,969 MB, which is over the 40 GB bound (`signoff/pending`, row `memory`), and a clean-checkout run that goes through to the end without a hand step is still the open `release` row. CI from a fresh clone of commit c8971be with an empty HOME passed in 9 min 21 s.
 
 ## RTL freeze
 
@@ -23,19 +23,19 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +29.9 ps in func, capture and BIST modes with extracted parasitics (sign-off); +221.8 ps in shift mode | run 21, sign-off (`build/signoff/tmon`, commit d653340) |
-| hold at FF | 8 ps uncertainty | +3.0 ps in every mode (an SRAM write-data input); +9.8 ps at TT, +12.8 ps at SS | run 21, sign-off |
+| core clock, setup at SS 0.63 V 100 C | 1.176 ns (850 MHz), 35 ps uncertainty, 5% OCV | +33.1 ps in func, capture and BIST modes with extracted parasitics (sign-off); +171.0 ps in shift mode | run 28, sign-off (`build/signoff/tmon`, commit e84398f) |
+| hold at FF | 8 ps uncertainty, and the 5 ps margin that the ECO stage aims at (specification) | +5.2 ps in every mode (an SRAM write-data input); +12.9 ps at TT, +14.9 ps at SS | run 28, sign-off |
 | ring clock, TCK | 100 MHz, 25 MHz, asynchronous | constrained in every mode; `signoff --early` passes | CI, run 12 |
-| port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | in every mode's SDC; `signoff --early` passes (sdc, constrained, exceptions) | CI, run 12 |
+| port budgets | 470 ps AXI4, 640 ps safety outputs, 5 ns ring, 20 ns TAP | met in every mode (sign-off's slack, clocks, sdc, constrained and exceptions checks); the hand-off SDCs, every budget a number, give the same worst slacks within 0.04 ps at SS and every port's within 0.2 ps (`make handoff-check`) | run 28 |
 | sustained throughput | 100 transactions per 100 cycles on every table | 100 (`bench_sustained_pct`) | bench `test=workload`, commit 8131dfc |
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
-| utilization | 52% at the routed stage | 51.6% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 21 |
-| SLVT share | at most 28% of cells | 666 of 121,288 cells (0.5%), final database | run 21 |
-| static IR drop | 2.4% at workload power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT, 128.9 mW); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' 80.5 mW in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 21, sign-off and `make signoff-bist-ir` |
-| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) | run 21 |
+| utilization | 52% at the routed stage | 52.2% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 28 |
+| SLVT share | at most 28% of cells | 643 of 122,320 cells (0.5%), final database | run 28 |
+| static IR drop | 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' power in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 28, sign-off and `make signoff-bist-ir` |
+| scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) with the levels and clocks read from the hand-off description | run 28 |
 | coverage | 90% of lines and branches | 99.92% of lines, 99.28% of branches | sign-off run of run 21 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the one survivor in each draw is analysed in the design review | `signoff run --only design,bench,mutants,coverage` on commit f3cd5eb |
-| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (sign-off's count; the specification, section Size, derives it unit by unit), 121,288 in the final database; sign-off's size check passes | runs 21 and 23 |
+| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (sign-off's count; the specification, section Size, derives it unit by unit), 122,320 in the final database; sign-off's size check passes | runs 21 and 28 |
 
 ## Using it
 
@@ -74,10 +74,9 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - A read or write that leaves its input slice in the cycle that a severed port reconnects is lost: the read is never answered, and the write's W beats reach the target without its AW (design review, mutation survivors). `make reconnect-race` shows it and fails on the frozen RTL; it is listed in `signoff/pending`. Holding allocation in that cycle fixes it on a copy of the port, but that is an RTL change after freeze.
 - Mutants 8 and 111 survive the sign-off's draw. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome, and mutant 8 changes one only through that fault. Mutant 106 is now killed by `test=sever`.
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
-- An ECO that adds cells costs at least one first pass of the detailed router (24 min for six buffers on run 24), because the router visits every region in its first pass even when it keeps the wires of the untouched nets, and on run 24 that route stopped with DRT-1231 on an untouched pin before it was clean (record flow-14). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
-- The detailed router peaks at 45.5 GB in the route stage and 47.7 GB in the ECO stage (run 24), over the 40 GB that a machine without swap can give. Its memory grows with the share of the core that its first pass has covered, and neither the thread count, the markers nor the allocator's mmap threshold changed it (record flow-14). Runs here use 24 GB of swap.
-- Repair missed one net: a BUFx24 driving 140 loads read half its extracted slew on the global route's estimate, and the ECO stage split its loads (run 24). A fanout bound for the flow's repair is the next change.
+- An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 31 min 49 s and 46,969 MB for 13 nets on run 28 (record flow-15). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
+- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's route, on the C library's allocator because its incremental global route crashed under jemalloc, peaked at 46,969 MB. Both are listed in `signoff/pending`.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
-- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"); run 21, the signed-off run, has 3.0 ps, and run 24 has +5.1 ps in every mode by sign-off's timing (+4.1 ps at a scan input in the flow's own constraints, which leave `scan_en` free).
-- `make signoff` from a clean checkout has not yet run to its end, and not at all with run 24's flow (see Status). Run 24's stages add up to about 4 h of flow before the sign-off run.
+- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"), and run 28 has +5.2 ps in every mode by sign-off's timing.
+- `make signoff` from a clean checkout has not yet run to its end without a hand step: run 28's ECO stage crashed under jemalloc, and the run was carried on by hand from that stage after the fix (see Status).
