@@ -151,3 +151,26 @@ corners, slack (90 of 90), power, drc, ir and mutants all passed. Sign-off's tim
 func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode, and static IR 1.41% on VDD
 and 1.62% on VSS. Its clocks, sdc, constrained and exceptions checks, four single-threaded audits at the slow corner,
 were still running at 06:15.
+The sdc, clocks, constrained and exceptions audits then passed at 2,565 to 2,569 s and routing at 2,988 s.
+
+Beside it, ``signoff-rest`` ran the checks of the views and the project's own checks on the same build:
+
+- ``make handoff-check``: the LEF abstract check passed, and each mode's hand-off SDC gave sign-off's worst setup at
+  SS within 0.04 ps and hold at FF within 0.00 ps of the project's SDC on the hand-off netlist and SPEF (func +33.1
+  and +5.2 ps), every port within 0.20 ps; the Liberty check passed at both corners;
+- IR in BIST mode (``make signoff-bist-ir``): 117.81 mW, 1.39% on VDD and 1.59% on VSS;
+- four-state reset simulation (``XCHECK PASS: control outputs known for 600 cycles after reset``), scan shift
+  simulation (``SCAN SHIFT PASS: 16 chains, 1270 shift cycles``, reading the new description), both mutant proofs,
+  ``make tap-test`` (56 values) and the bad cases of the TAP bench and the LEF check passed;
+- ``make reconnect-race`` failed as it does on the frozen RTL (listed in ``signoff/pending``);
+- the bad case of the hand-off timing check failed as it must, but its grep wanted the cut budget's difference to read
+  50.x ps, and the fast corner read 49.68 ps, so the step failed. The grep now takes 50 ps within 0.5 ps, and the
+  step passed on run 28's views when run again from commit 6ba6c90.
+
+Not run, and open
+-----------------
+
+A ``make signoff`` that runs from a clean checkout to its end without a hand step has not run on the fixed flow, and
+the ECO stage's route is over the memory bound. The next step is an ECO stage whose detailed route runs in a session
+of its own on jemalloc, after a first session on the C library's allocator has made the edits and the incremental
+global route, and then one clean-checkout ``make signoff``.
