@@ -255,8 +255,8 @@ The block runs on one supply pair, ``VDD`` and ``VSS``. The figures below are si
      - per VDD bump
      - per VSS bump
    * - the bench's workload (``test=workload``), func mode
-     - run 21, sign-off
-     - 128.9 mW
+     - run 28, sign-off
+     - 129.1 mW
      - 80.5 mW
      - 1.41%
      - 1.62%
@@ -333,7 +333,7 @@ The interface document, section TAP, gives the instructions, the status register
 Known limits
 ------------
 
-* **Sign-off of the release run.** The views come from run 28, whose whole sign-off run checks every item in all four modes, the views' committed copies among them. That run was carried on by hand from its ECO stage after a fix to the flow, so a clean-checkout rebuild of the same views from one command has not yet run to its end.
+* **Sign-off of the release run.** The views come from run 28, whose whole sign-off run gave SIGNOFF PASS in all four modes, with the views' committed copies compared. That run was carried on by hand from its ECO stage after a fix to the flow, so a clean-checkout rebuild of the same views from one command has not yet run to its end.
 * **Early stray responses.** A response that a target returns before it has accepted the matching request, and that waits in the block's first response stage while the target accepts it, is taken as that request's response and not flagged (design review, DR-18). The chip cannot close this window. A stage holds a response for at most two cycles unless the router holds its channel, and a safety analysis must not count on the block to catch such a target.
 * **Requests at reconnection.** A read or write that leaves a port's input slice in the cycle in which the severed port reconnects is lost (design review, mutation survivors). The read is never answered, and the write's W beats reach the target without its AW, so the port is severed again by a ``TIMEOUT_B`` 286 cycles after it reconnects. The fix is an RTL change after freeze. Until it is made, we advise that the router send no requests to that target from before ``CTRL.RECONNECT`` is written until ``STATUS`` shows the port connected, because requests that the severed port takes before then are answered by its error responder. We have not simulated this.
 * **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. In a small top-level test on an abstract written from a placed database of the current flow, OpenROAD's pin access found no access point for one M7 pin (``s0_axi_arready``) with the block at x = 75.600 um, and completed with the block at x = 76.032 um, on the placement grid. The abstract of the release run has not yet been through this test.

@@ -151,7 +151,14 @@ corners, slack (90 of 90), power, drc, ir and mutants all passed. Sign-off's tim
 func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode, and static IR 1.41% on VDD
 and 1.62% on VSS. Its clocks, sdc, constrained and exceptions checks, four single-threaded audits at the slow corner,
 were still running at 06:15.
-The sdc, clocks, constrained and exceptions audits then passed at 2,565 to 2,569 s and routing at 2,988 s.
+The sdc, clocks, constrained and exceptions audits then passed at 2,565 to 2,569 s, routing at 2,988 s and rtl at
+7,930 s, and the run ended at 07:50:24 (2 h 12 min)::
+
+    figures: ... power_mw=129.09 period_ns=1.176 setup_slack_ns=0.033132 hold_slack_ns=0.005225 ...
+    SIGNOFF PASS tmon: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Sign-off reported lock and frozen not applicable in this clone, as it reported lock in the fresh clone of run 25's CI;
+we did not look into why.
 
 Beside it, ``signoff-rest`` ran the checks of the views and the project's own checks on the same build:
 

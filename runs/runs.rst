@@ -36,7 +36,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 25   CI flow with the new stitching          global place     --         --         --         --        --     --          47.2%        --
 26   run 24 from 3_4, fanout bound unused    detailed place   --         --         --         --        --     --          --           --
 27   clean checkout, fanout bound (flow-15)  detailed route   +11.5      0.00       --         0         --     --          --           --
-28   clean checkout, 8 route threads         GDS, sign-off    +28.8      0.00       +5.2       0         0      --          52.2%        2.37%
+28   clean checkout, 8 route threads         GDS, sign-off    +33.1      0.00       +5.2       0         0      --          52.2%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -127,3 +127,9 @@ exceptions. The functional half of CI ran as ``signoff run --only design,bench,m
 every check passed. Then ``.ci/run`` from a fresh clone of commit 752a0eb with an empty HOME passed every check in
 16 min 11 s (lock was not applicable in that clone).
 
+Run 26 took run 24's build from global placement with a fanout bound set before the placement's repair, which had no
+effect, and was stopped by a machine restart. Run 27 was ``make signoff`` in a fresh clone with the fanout bound in a
+second repair pass, stopped after the first pass of its detailed route (41,488 MB on 12 threads). Run 28 was
+``make signoff`` in a fresh clone of commit 422fe7b; its ECO stage crashed under jemalloc, and it was carried on by
+hand from that stage at commit e84398f to SIGNOFF PASS (record flow-15). Its timing and hold columns are sign-off's,
+IR is sign-off's VSS figure at the workload's power.

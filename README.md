@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 28 (`runs/runs.rst`), on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is run 28's placed design.
 
-**Status: the whole sign-off run of run 28 has passed every check that has ended; its last checks were still running when this was written.** Run 28 is `make signoff` in a fresh clone of commit 422fe7b with an empty build folder (record flow-15). Its flow routed to zero markers in the route stage itself, on 8 threads, and the placement's repair now holds every net to 64 loads, so no pin is over its slew or capacitance limit after extraction and the ECO stage adds no split. Its ECO stage then stopped with a segmentation fault in the incremental global route under jemalloc, so the ECO stage now runs on the C library's allocator (commit 6bcea83), and run 28 was carried on by hand from that stage in the same build at commit e84398f. The ECO stage made 37 threshold-voltage swaps and added 9 hold buffers, and rerouted only their 13 nets, keeping every other wire. Sign-off's timing gives setup +33.1 ps at SS in func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode. The route stage peaked at 40,721 MB and the ECO stage's route at 46,969 MB, which is over the 40 GB bound (`signoff/pending`, row `memory`), and a clean-checkout run that goes through to the end without a hand step is still the open `release` row. CI from a fresh clone of commit c8971be with an empty HOME passed in 9 min 21 s.
+**Status: SIGNOFF PASS on run 28 (29 checks passed in all four modes; lock, frozen, antenna, levels and faults not applicable), whose flow ran from a clean checkout and was carried on by hand from its ECO stage.** Run 28 is `make signoff` in a fresh clone of commit 422fe7b with an empty build folder (record flow-15). Its flow routed to zero markers in the route stage itself, on 8 threads, and the placement's repair now holds every net to 64 loads, so no pin is over its slew or capacitance limit after extraction and the ECO stage adds no split. Its ECO stage then stopped with a segmentation fault in the incremental global route under jemalloc, so the ECO stage now runs on the C library's allocator (commit 6bcea83), and run 28 was carried on by hand from that stage in the same build at commit e84398f. The ECO stage made 37 threshold-voltage swaps and added 9 hold buffers, and rerouted only their 13 nets, keeping every other wire. Sign-off's timing gives setup +33.1 ps at SS in func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode. The route stage peaked at 40,721 MB and the ECO stage's route at 46,969 MB, which is over the 40 GB bound (`signoff/pending`, row `memory`), and a clean-checkout run that goes through to the end without a hand step is still the open `release` row. CI from a fresh clone of commit c8971be with an empty HOME passed in 9 min 21 s.
 
 ## RTL freeze
 
@@ -31,7 +31,7 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 | sever after a violation | within 8 cycles | 3 to 4 cycles; the bench asserts 8 on every case | bench |
 | utilization | 52% at the routed stage | 52.2% on the frozen 343.44 x 114.48 um core, final database (floorplan check) | run 28 |
 | SLVT share | at most 28% of cells | 643 of 122,320 cells (0.5%), final database | run 28 |
-| static IR drop | 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' power in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 28, sign-off and `make signoff-bist-ir` |
+| static IR drop | 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | 1.41% VDD, 1.62% VSS at the workload's power (TT, 129.1 mW); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' power in both is sign-off's estimate from Liberty and the specification's macro power, not from their activity) | run 28, sign-off and `make signoff-bist-ir` |
 | scan chains | 16, lengths within 1% | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) with the levels and clocks read from the hand-off description | run 28 |
 | coverage | 90% of lines and branches | 99.92% of lines, 99.28% of branches | sign-off run of run 21 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the one survivor in each draw is analysed in the design review | `signoff run --only design,bench,mutants,coverage` on commit f3cd5eb |
