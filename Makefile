@@ -112,15 +112,24 @@ $(ECO_SPEF): $(FLOW_RESULTS)/5_route.odb $(SRC_COPY)/flow/eco_extract.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$@
 
-# The ECO stage keeps the C library's allocator. Under jemalloc its first
-# incremental global route stopped with a segmentation fault in
-# dbNet::getSignalWireCount on run 28's routed database, twice, and ran
-# through without it.
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(SRC_COPY)/flow/eco.tcl \
+# The edits and their incremental global route keep the C library's
+# allocator. Under jemalloc that global route stopped with a segmentation
+# fault in dbNet::getSignalWireCount on run 28's routed database, twice,
+# and ran through without it. The detailed route then runs in a session of
+# its own on jemalloc, as the route stage does: on the C library's
+# allocator, run 28's ECO route held 46,969 MB.
+ECO_EDIT_ODB := $(ECO_RESULTS)/5_5_eco_edit.odb
+ECO_NETS     := $(ECO_RESULTS)/5_5_eco_nets.txt
+
+$(ECO_EDIT_ODB): $(FLOW_RESULTS)/5_route.odb $(ECO_SPEF) $(SRC_COPY)/flow/eco.tcl \
 		$(SRC_COPY)/flow/eco.mk $(SRC_COPY)/flow/port_registers.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF) ECO_ROUTE_THREADS=$(ROUTE_THREADS) \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF=$(ECO_SPEF) ECO_EDIT_ODB=$@ ECO_NETS=$(ECO_NETS) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_SWAPS=$(ECO_HOLD_SWAPS)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_EDIT_ODB) $(SRC_COPY)/flow/eco_route.tcl $(SRC_COPY)/flow/detail_route.mk
+	$(ROUTE_MALLOC) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(SRC_COPY)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_EDIT_ODB=$< ECO_NETS=$(ECO_NETS) ECO_ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -395,55 +395,17 @@ if { [llength $changed] > 0 } {
     }
   }
   puts "ECO nets to route: [dict size $touched], of which $removed still had wires"
-
-  # The router can stop with DRT-1231 on the pin of a net that no edit
-  # touched, whose kept wires leave that pin no access point (run 24). That
-  # net then loses its wires too, and the route starts again, at most
-  # three times; any other error stops the stage.
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-    set text [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { $attempt > 3 || ![regexp {DRT-1231} $message] } {
-      error $message
-    }
-    set destroyed 0
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set pin [string map {\\ {}} $pin]
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
-      if { $iterm eq "NULL" } {
-        error "ECO: DRT-1231 names $pin, which the database does not hold"
-      }
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-        puts "ECO route attempt $attempt stopped at $pin: net [$net getName] loses its wires"
-      }
-    }
-    if { $destroyed == 0 } {
-      error $message
-    }
-  }
-  set_thread_count $::env(NUM_CORES)
-  set markers [regexp -all {violation type} [exec cat $drc_report]]
-  if { $markers > 0 } {
-    utl::error FLW 960 "ECO route left $markers markers ($drc_report)."
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  if { ![design_is_routed] } {
-    utl::error FLW 961 "ECO: the design has unrouted nets."
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# The detailed route runs in a session of its own (flow/eco_route.tcl) on
+# jemalloc, which this session's incremental global route does not survive.
+set names {}
+if { [info exists touched] } {
+  set names [lsort [dict keys $touched]]
+}
+set nets_file [open $::env(ECO_NETS) w]
+foreach name $names {
+  puts $nets_file $name
+}
+close $nets_file
+orfs_write_db $::env(ECO_EDIT_ODB)
