@@ -224,7 +224,7 @@ The margin does not cover the densest nets. In run 24 a BUFx24 that drives 140 l
 
 The detailed router runs its passes until no marker is left. Four passes had left 71 markers on run 23, single M2 end-of-line keep-outs and M3 and M4 spacings to the power rails, spread over the core with no global-route overflow beneath them. The same design routed from the same global routes reached none in its seventh pass, so no setting was changed for them.
 
-The router's memory is set by its first pass, which visits every region of the core, and it grows with the share of the core that the pass has covered. On 12 threads it stood at 16.7 GB after a tenth of the pass, 29.1 GB after a fifth and 42 GB at its end (run 23, the same to 0.1 GB in run 24), and the transient memory of the later passes took the peak to 46 to 48 GB. Threads do not set it: on 6 threads, a routed database in which only twenty nets had lost their wires took 20.1 GB after a tenth of the pass and 36 GB after a fifth. Nor do the markers (that run had none), pin access (2 GB) or the allocator's handling of freed blocks (run 24 held its mmap threshold at 64 KB and took the same memory). The peak is over the 40 GB that a machine without swap can give, and stands as a listed miss.
+The router's memory is set by its passes' worker batches. It sorts the workers of a pass into the four fields of a 2 x 2 checkerboard and keeps every worker of a field until the field is done, so memory rises and falls four times a pass, and the peak follows the densest field's share of the core, not the thread count (41,488 MB on 12 threads, 40,721 MB on 8, runs 27 and 28). The C library's allocator keeps what the router frees, which took earlier runs to 46 to 48 GB, so the router runs on jemalloc, which returns it within a second. Eight threads are kept because 12 gained little time and cost 0.8 GB. The route stage's peak is 239 MB under the 40 GB bound (40,960 MB), and the router has no setting for its batch size.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +236,8 @@ A stage after the route (``flow/eco.tcl``, its own flow variant) times the route
 * a hold endpoint that no swap brings over the margin: up to four BUFx2 in front of it;
 * new and resized cells are then legalized with every other cell locked, their nets get global routes and lose what wires they had, and the detailed router routes them.
 
+The detailed route runs in a session of its own (``flow/eco_route.tcl``) on the edited database, which keeps its global routes. The edits and the incremental global route stay on the C library's allocator, under which that global route runs through (under jemalloc it stopped with a segmentation fault on run 28), and the route runs on jemalloc as the route stage does. On run 28's database the two sessions gave the same database as one, and the router peaked at 40,136 MB against 46,969 (run 29).
+
 With nothing to mend, the stage writes the database as it read it.
 
 The margin is 5 ps of hold slack at the fast corner on every endpoint, on top of the SDC's 8 ps hold uncertainty. The 5% early derate on cells and nets and the SRAMs' own 10% derate already cover variation of delays, but a derate scales delays and not checks. The SRAM's hold requirement at its inputs (50 ps) comes from its typical view alone, and 5 ps is the same 10% of it. The worst hold endpoints of run 23 were SRAM write-data inputs, so the one margin is applied to every endpoint. The ECO stage judges it with the extraction of the routed database and the flow's constraints. On run 24 it reached 5.15 ps there, and sign-off's timing of the final database gave +5.1 ps at the fast corner in every mode. The flow's constraints, which leave ``scan_en`` free, read 4.1 ps at one scan input.
@@ -244,7 +246,7 @@ The detailed router keeps the wires of a net that has them. On a small block of 
 
 The resizer times a database read from disk with no wires (EST-0027) rather than its extracted parasitics, and a trial of its hold repair that way inserted 343 buffers against one real miss. The stage therefore makes its edits itself and judges each with the extraction. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the extraction runs in a session of its own (``flow/eco_extract.tcl``) that writes only the SPEF, and the finishing stage extracts the final database after it has been written.
 
-The ECO stage's route has not yet finished on this design. On run 24 the ECO stage added six buffers to split one net, and the router, with every other wire kept, found 316 markers in its first pass and 266 after its second (M1 and M2 spacing), which it may not clear while it keeps the routed nets fixed. In its third pass it stopped with DRT-1231, a pin of a flop that no edit had touched (``u_port1.u_rd_wheel.u_sram.u_collar.compare_address[5]``, its SI) without an access point. The remedy is to keep the ECO stage to edits that need no route. Hold is mended by threshold-voltage swaps, which keep the wires, and the one net that the stage had to split should get its buffers from the repair before the route (Repair margins and routing).
+On run 24 the ECO stage split one net behind six buffers, and the router, with every other wire kept, stopped in its third pass with DRT-1231 on a pin that no edit had touched. The stage now removes the wires of such a net too and routes again, up to three times. The split itself is no longer needed, since the placement's repair holds every net to 64 loads (Repair margins and routing), and run 28's ECO stage rerouted its 13 nets to zero markers in four passes without a retry.
 
 Floorplan
 ---------

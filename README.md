@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 28 (`runs/runs.rst`), on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is run 28's placed design.
 
-**Status: SIGNOFF PASS on run 28 (29 checks passed in all four modes; lock, frozen, antenna, levels and faults not applicable), whose flow ran from a clean checkout and was carried on by hand from its ECO stage.** Run 28 is `make signoff` in a fresh clone of commit 422fe7b with an empty build folder (record flow-15). Its flow routed to zero markers in the route stage itself, on 8 threads, and the placement's repair now holds every net to 64 loads, so no pin is over its slew or capacitance limit after extraction and the ECO stage adds no split. Its ECO stage then stopped with a segmentation fault in the incremental global route under jemalloc, so the ECO stage now runs on the C library's allocator (commit 6bcea83), and run 28 was carried on by hand from that stage in the same build at commit e84398f. The ECO stage made 37 threshold-voltage swaps and added 9 hold buffers, and rerouted only their 13 nets, keeping every other wire. Sign-off's timing gives setup +33.1 ps at SS in func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode. The route stage peaked at 40,721 MB and the ECO stage's route at 46,969 MB, which is over the 40 GB bound (`signoff/pending`, row `memory`), and a clean-checkout run that goes through to the end without a hand step is still the open `release` row. CI from a fresh clone of commit c8971be with an empty HOME passed in 9 min 21 s.
+**Status: SIGNOFF PASS on run 28 (29 checks passed in all four modes; lock, frozen, antenna, levels and faults not applicable), whose flow ran from a clean checkout and was carried on by hand from its ECO stage.** Run 28 is `make signoff` in a fresh clone of commit 422fe7b with an empty build folder (record flow-15). Its flow routed to zero markers in the route stage itself, on 8 threads, and the placement's repair now holds every net to 64 loads, so no pin is over its slew or capacitance limit after extraction and the ECO stage adds no split. Its ECO stage then stopped with a segmentation fault in the incremental global route under jemalloc, and run 28 was carried on by hand from that stage in the same build at commit e84398f, with the ECO stage on the C library's allocator. The ECO stage made 37 threshold-voltage swaps and added 9 hold buffers, and rerouted only their 13 nets, keeping every other wire. Sign-off's timing gives setup +33.1 ps at SS in func, capture and bist modes (+171.0 ps in shift) and hold +5.2 ps at FF in every mode. The route stage peaked at 40,721 MB, and run 28's ECO route, on the C library's allocator, at 46,969 MB. The ECO stage now runs in two sessions, its edits and incremental global route on the C library's allocator and its detailed route on jemalloc (commit 27ec790). On run 28's routed database that wrote the same database as run 28's ECO stage, byte for byte, with the router's peak at 40,136 MB (run 29, record flow-16), so every stage is now under the 40 GB bound (40,960 MB). A clean-checkout run that goes through to the end without a hand step is still the open `release` row. CI from a fresh clone of commit 27ec790 with an empty HOME passed in 7 min 15 s.
 
 ## RTL freeze
 
@@ -74,8 +74,8 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - A read or write that leaves its input slice in the cycle that a severed port reconnects is lost: the read is never answered, and the write's W beats reach the target without its AW (design review, mutation survivors). `make reconnect-race` shows it and fails on the frozen RTL; it is listed in `signoff/pending`. Holding allocation in that cycle fixes it on a copy of the port, but that is an RTL change after freeze.
 - Mutants 8 and 111 survive the sign-off's draw. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome, and mutant 8 changes one only through that fault. Mutant 106 is now killed by `test=sever`.
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
-- An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 31 min 49 s and 46,969 MB for 13 nets on run 28 (record flow-15). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
-- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's route, on the C library's allocator because its incremental global route crashed under jemalloc, peaked at 46,969 MB. Both are listed in `signoff/pending`.
+- An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 27 min 27 s and 40,136 MB for 13 nets on run 28's database (run 29, record flow-16). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
+- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there, and peaked at 40,136 MB on run 28's database (run 29). Both are under 40,960 MB, the route stage by only 239 MB, and the router has no setting for its batch size.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
 - Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"), and run 28 has +5.2 ps in every mode by sign-off's timing.
