@@ -282,9 +282,11 @@ ci-function:
 ci-layout: flow-ci
 
 # Its twelve timing sessions take two minutes on eight cores, and its four
-# slow-corner audits about five minutes each.
+# slow-corner audits about five minutes each. The pin access check of the
+# committed abstract follows, on the same cores.
 ci-early: ci-layout
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_3_place_gp.odb -j $(CI_EARLY_THREADS) --out build/signoff/ci-early
+	$(MAKE) handoff-access handoff-access-test
 
 # FULL SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off
@@ -318,5 +320,6 @@ include mk/xcheck.mk
 include mk/handoff_timing.mk
 include mk/handoff_layout.mk
 include mk/handoff_tap.mk
+include mk/handoff_access.mk
 include tests/proofs/proofs.mk
 include tests/reconnect/reconnect.mk

@@ -336,7 +336,7 @@ Known limits
 * **Sign-off of the release run.** The views come from run 28, whose whole sign-off run gave SIGNOFF PASS in all four modes, with the views' committed copies compared. That run was carried on by hand from its ECO stage after a fix to the flow, so a clean-checkout rebuild of the same views from one command has not yet run to its end.
 * **Early stray responses.** A response that a target returns before it has accepted the matching request, and that waits in the block's first response stage while the target accepts it, is taken as that request's response and not flagged (design review, DR-18). The chip cannot close this window. A stage holds a response for at most two cycles unless the router holds its channel, and a safety analysis must not count on the block to catch such a target.
 * **Requests at reconnection.** A read or write that leaves a port's input slice in the cycle in which the severed port reconnects is lost (design review, mutation survivors). The read is never answered, and the write's W beats reach the target without its AW, so the port is severed again by a ``TIMEOUT_B`` 286 cycles after it reconnects. The fix is an RTL change after freeze. Until it is made, we advise that the router send no requests to that target from before ``CTRL.RECONNECT`` is written until ``STATUS`` shows the port connected, because requests that the severed port takes before then are answered by its error responder. We have not simulated this.
-* **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. In a small top-level test on an abstract written from a placed database of the current flow, OpenROAD's pin access found no access point for one M7 pin (``s0_axi_arready``) with the block at x = 75.600 um, and completed with the block at x = 76.032 um, on the placement grid. The abstract of the release run has not yet been through this test.
+* **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. Off the 0.192 um grid every pin of the layer whose tracks miss is lost. ``make handoff-access`` places the committed abstract in a small top level and runs OpenROAD's pin access on every signal pin: at x = 76.032 um all 2,052 pins have access points, and at x = 75.600 um, on the M5 tracks and 0.016 um off the M7 tracks, none of the 1,026 M7 pins has one (``make handoff-access-test``, which expects that failure).
 * **Timing models.** The models are written in func mode. The chip times the test modes with the netlist, the SPEF and the hand-off SDC of each mode. The SRAM macros' delays inside both models come from their single typical view, with the derate given under Timing budgets at the boundary.
 * **Scan in RTL.** The RTL ties ``scan_out`` low, and the chains exist only in the netlist. A chip simulation of scan must use the netlist and take the chains from ``tmon_scan_chains.txt``.
 * **Hold in shift at the ring crossing.** The shift constraints cut the hold check from ``ring_clk`` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while ``scan_en`` is high. That rests on every scan flop taking its scan enable from ``scan_en``, which the flow's chain check holds, and not on a gate-level simulation with a slow ring clock. The tester must keep ``scan_en`` high through every shift.
