@@ -6,7 +6,7 @@ Hickory-TMON is placed once per NoC quadrant, between the quadrant router and it
 Hand-off
 --------
 
-``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed.
+``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed. The views of release 1.0 come from run 30, ``make signoff`` from a clean checkout of commit 5550d8e, whose sign-off run passed in all four modes with the committed copies compared.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``. The figures below are si
      - per VDD bump
      - per VSS bump
    * - the bench's workload (``test=workload``), func mode
-     - run 28, sign-off
+     - run 30, sign-off
      - 129.1 mW
      - 80.5 mW
      - 1.41%
@@ -263,7 +263,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``. The figures below are si
      - 16.7 mA
      - 18.4 mA
    * - memory BIST (``test=bist``), bist mode
-     - run 28, ``make signoff-bist-ir``
+     - run 30, ``make signoff-bist-ir``
      - 117.8 mW
      - 80.5 mW
      - 1.39%
@@ -333,7 +333,6 @@ The interface document, section TAP, gives the instructions, the status register
 Known limits
 ------------
 
-* **Sign-off of the release run.** The views come from run 28, whose whole sign-off run gave SIGNOFF PASS in all four modes, with the views' committed copies compared. That run was carried on by hand from its ECO stage after a fix to the flow, so a clean-checkout rebuild of the same views from one command has not yet run to its end.
 * **Early stray responses.** A response that a target returns before it has accepted the matching request, and that waits in the block's first response stage while the target accepts it, is taken as that request's response and not flagged (design review, DR-18). The chip cannot close this window. A stage holds a response for at most two cycles unless the router holds its channel, and a safety analysis must not count on the block to catch such a target.
 * **Requests at reconnection.** A read or write that leaves a port's input slice in the cycle in which the severed port reconnects is lost (design review, mutation survivors). The read is never answered, and the write's W beats reach the target without its AW, so the port is severed again by a ``TIMEOUT_B`` 286 cycles after it reconnects. The fix is an RTL change after freeze. Until it is made, we advise that the router send no requests to that target from before ``CTRL.RECONNECT`` is written until ``STATUS`` shows the port connected, because requests that the severed port takes before then are answered by its error responder. We have not simulated this.
 * **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. Off the 0.192 um grid every pin of the layer whose tracks miss is lost. ``make handoff-access`` places the committed abstract in a small top level and runs OpenROAD's pin access on every signal pin: at x = 76.032 um all 2,052 pins have access points, and at x = 75.600 um, on the M5 tracks and 0.016 um off the M7 tracks, none of the 1,026 M7 pins has one (``make handoff-access-test``, which expects that failure).
