@@ -129,7 +129,7 @@ On the first violation or timeout the port is severed:
 5. The error responder answers every open transaction and every new one with ``SLVERR`` (``2'b10``). An R beat of the responder has ``rdata`` zero. Reads that were partly delivered are completed with their remaining beats, so every read gets exactly ``arlen + 1`` beats. A write is answered only after its last W beat: W beats of accepted writes are still taken from the router and discarded, and the B response follows the burst's last beat. While the port is severed a burst ends on its beat number ``awlen``, whatever its ``wlast``, because a router that broke the WLAST rule still sends ``awlen + 1`` beats. New AR and AW from the router are accepted and answered in the same way, within the usual limits of 48 transactions and 8 IDs per table.
 6. Responses of different IDs may come in any order. Responses of one ID keep the order of their requests, across the sever too.
 
-The port stays severed until software writes ``CTRL.RECONNECT``. The request waits until the target reset has ended and both tables are empty, then the port reconnects, the fault record is cleared and ``fault_severed[p]`` falls. Later faults on a severed port are not recorded.
+The port stays severed until software writes ``CTRL.RECONNECT``. The request waits until the target reset has ended and both tables are empty, then the port reconnects, the fault record is cleared and ``fault_severed[p]`` falls. Later faults on a severed port are not recorded. In the cycle in which the port reconnects it takes no AR or AW from its input slices, and ``s{p}_axi_arready`` and ``s{p}_axi_awready`` are low in the cycle after it. A request that was waiting is passed to the target once the port is connected.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -312,6 +312,7 @@ is being checked
 a timeout and a violation in one cycle             the violation is recorded (kind and entry of the violation)
 two transactions expire in one check               the lowest entry number is recorded
 sever and a new AR or AW in the same cycle         the request is accepted and answered by the error responder; it never reaches the target
+reconnection and an AR or AW waiting in the port   the request waits for the cycle after reconnection and is passed to the target
 RECONNECT and a new fault in one cycle             the port stays severed with the new fault recorded
 FORCE_SEVER on a severed port                      no effect
 ring write and a sever updating the same port      both take effect; the register write completes and the sever is recorded

@@ -109,7 +109,7 @@ A sever also empties ``ar_slice_out``, ``aw_slice_out`` and ``w_slice_out`` towa
 
 Severing gates only the target side. The router side keeps its protocol: beats already in stage 2 drain to the router, and then the error responder takes the place of the target. It generates R beats (``SLVERR``, data zero) for the head of a live read ID slot, with ``rlast`` at the head's remaining length, and B responses for the head of a live write ID slot whose data is complete. Its beats enter stage 1 like the target's and are counted by the same logic, so the tables drain through their normal retirement path. W beats of the router keep moving along the AW order and are discarded instead of passed to the target; the last beat of a burst marks it data complete.
 
-The port reconnects when software has asked, the target reset has ended and both tables are empty.
+The port reconnects when software has asked, the target reset has ended and both tables are empty. In the cycle of reconnection the request gate holds, as it does for memory BIST (``request_hold`` is ``bist_hold_q`` or the reconnection condition), so a request at the gate is not allocated and waits until the port is connected. The frozen RTL has no such hold: a request allocated in that cycle was dropped as on a severed port while the error responder stopped, so it was never answered (design review, Mutation survivors). The hold is added by the reconnection ECO below.
 
 Out of core reset every port first holds its target in reset for the reset value of ``TGT_RST_LEN``, with its request readies low and target responses discarded. Only then does it connect.
 
@@ -247,6 +247,19 @@ The detailed router keeps the wires of a net that has them. On a small block of 
 The resizer times a database read from disk with no wires (EST-0027) rather than its extracted parasitics, and a trial of its hold repair that way inserted 343 buffers against one real miss. The stage therefore makes its edits itself and judges each with the extraction. OpenRCX re-encodes each wire that it extracts as a path and drops the router's patches (the small M2 shapes that give vias their enclosure), so the extraction runs in a session of its own (``flow/eco_extract.tcl``) that writes only the SPEF, and the finishing stage extracts the final database after it has been written.
 
 On run 24 the ECO stage split one net behind six buffers, and the router, with every other wire kept, stopped in its third pass with DRT-1231 on a pin that no edit had touched. The stage now removes the wires of such a net too and routes again, up to three times. The split itself is no longer needed, since the placement's repair holds every net to 64 loads (Repair margins and routing), and run 28's ECO stage rerouted its 13 nets to zero markers in four passes without a retry.
+
+Reconnection ECO
+~~~~~~~~~~~~~~~~
+
+The hold at reconnection came after RTL freeze, so it is made as an ECO on the frozen design's final database, and the frozen RTL and scripts stay as they are. ``eco/reconnect.patch`` is applied to a copy of the RTL under ``build/eco``, which the flow synthesizes with its own script in the variant ``reconnect``. No tool computes the netlist change, so ``eco/reconnect_patch.py`` derives it from the final netlist:
+
+* Synthesis merged the three ports' ``bist_hold_q`` into one register, which only the request gates read. Its loads are found through the buffers and inverters behind it, and each load is given to the port whose registers it reaches.
+* For each port, the two nets in front of its ``reconnected`` register whose OR is the inverted reconnection condition are found by simulation in that register's fan-in.
+* In front of each port's loads goes one gate that ORs the condition into the hold: an AND2 with the inverted condition where the load reads the register's QN, an OR2 with the condition where it reads the hold itself. The buffer tree stays as it is. On the final database of run 30 this adds ten cells and moves seven load pins.
+
+Before it writes the patch, the script simulates the patched netlist against the synthesized patched RTL at every register, latch, clock gate and macro input and at every output, over two seeds of 4,096 lanes, a quarter of which put each port in its reconnection cycle. It stops on any difference, and also when the netlist without the patch already matches, so a patch that changes nothing cannot pass. Sign-off's ``equiv`` and ``rtl`` checks then prove the result.
+
+The edit (``eco/reconnect.tcl``) reads the frozen design's routed database, places each new cell at the cell that it drives, and legalizes the new cells with every other cell locked. The fillers give way and are placed again after the route. The nets on the new cells' pins and the nets that the moved pins leave lose their wires (20 nets), and ``flow/eco_route.tcl`` routes them as in the ECO stage. The finishing stage then writes 6_final and the GDS in the ECO's variant, and the hand-off views are written from it. The ECO has its own sign-off configuration (``signoff/tmon_reconnect.toml``) with the same limits, the patched RTL as its design and a ``[frozen]`` table that holds the ports, pins, pin order, outline, clock tree and placement to the frozen design's final database.
 
 Floorplan
 ---------
