@@ -254,12 +254,12 @@ Reconnection ECO
 The hold at reconnection came after RTL freeze, so it is made as an ECO on the frozen design's final database, and the frozen RTL and scripts stay as they are. ``eco/reconnect.patch`` is applied to a copy of the RTL under ``build/eco``, which the flow synthesizes with its own script in the variant ``reconnect``. No tool computes the netlist change, so ``eco/reconnect_patch.py`` derives it from the final netlist:
 
 * Synthesis merged the three ports' ``bist_hold_q`` into one register, which only the request gates read. Its loads are found through the buffers and inverters behind it, and each load is given to the port whose registers it reaches.
-* For each port, the two nets in front of its ``reconnected`` register whose OR is the inverted reconnection condition are found by simulation in that register's fan-in.
-* In front of each port's loads goes one gate that ORs the condition into the hold: an AND2 with the inverted condition where the load reads the register's QN, an OR2 with the condition where it reads the hold itself. The buffer tree stays as it is. On the final database of run 30 this adds ten cells and moves seven load pins.
+* For each port, the reconnection condition is built again from the registers' outputs in three levels of gates: NAND3s of the fourteen table counts and the target reset flag (each count empty, the reset over), an OR2 of the severed and reconnect request flags, two NOR3s and a final AND2 or NAND2. The nets that already make the condition in front of the port's ``reconnected`` register lie behind a chain of AND3s and two buffers, and a first patch that took them made the request gate 94 ps late at the slow corner (runs, record flow-18).
+* In front of each port's loads goes one gate that ORs the condition into the hold: an AND2 with the inverted condition where the load reads the register's QN, an OR2 with the condition where it reads the hold itself. The buffer tree stays as it is. On the final database of run 30 this adds 34 cells, all SLVT, and moves seven load pins.
 
 Before it writes the patch, the script simulates the patched netlist against the synthesized patched RTL at every register, latch, clock gate and macro input and at every output, over two seeds of 4,096 lanes, a quarter of which put each port in its reconnection cycle. It stops on any difference, and also when the netlist without the patch already matches, so a patch that changes nothing cannot pass. Sign-off's ``equiv`` and ``rtl`` checks then prove the result.
 
-The edit (``eco/reconnect.tcl``) reads the frozen design's routed database, places each new cell at the cell that it drives, and legalizes the new cells with every other cell locked. The fillers give way and are placed again after the route. The nets on the new cells' pins and the nets that the moved pins leave lose their wires (20 nets), and ``flow/eco_route.tcl`` routes them as in the ECO stage. The finishing stage then writes 6_final and the GDS in the ECO's variant, and the hand-off views are written from it. The ECO has its own sign-off configuration (``signoff/tmon_reconnect.toml``) with the same limits, the patched RTL as its design and a ``[frozen]`` table that holds the ports, pins, pin order, outline, clock tree and placement to the frozen design's final database.
+The edit (``eco/reconnect.tcl``) reads the frozen design's routed database, places each gate in front of a load on that load and every other new cell at the centre of the cells that drive it, and legalizes the new cells with every other cell locked. The fillers give way and are placed again after the route. The nets on the new cells' pins and the nets that the moved pins leave lose their wires (89 nets), and ``flow/eco_route.tcl`` routes them as in the ECO stage. The finishing stage then writes 6_final and the GDS in the ECO's variant, and the hand-off views are written from it. The ECO has its own sign-off configuration (``signoff/tmon_reconnect.toml``) with the same limits, the patched RTL as its design and a ``[frozen]`` table that holds the ports, pins, pin order, outline, clock tree and placement to the frozen design's final database.
 
 Floorplan
 ---------

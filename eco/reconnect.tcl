@@ -1,7 +1,7 @@
 # RECONNECTION ECO ON THE ROUTED DATABASE
 # Reads the frozen design's routed database (RECONNECT_SOURCE) and makes
 # the functional patch that eco/reconnect_patch.py wrote (RECONNECT_PATCH).
-# New cells are placed next to the cell that they drive, with every other
+# New cells are placed by the cells that they connect, with every other
 # cell locked, and only the nets on their pins and the nets that the moved
 # pins leave lose their wires. The detailed route follows in a session of
 # its own (flow/eco_route.tcl), as in the ECO stage.
@@ -47,8 +47,6 @@ proc eco_find_inst { name } {
   return $inst
 }
 
-# A new cell first stands on the cell that it drives, and on the driver of
-# its first input where it drives only new cells.
 proc eco_add_cell { name master_name pins } {
   upvar #0 added added
   set master [[ord::get_db] findMaster $master_name]
@@ -75,31 +73,38 @@ proc eco_move_load { inst_name pin net_name } {
 
 source $::env(RECONNECT_PATCH)
 
+# A gate in front of a load stands on it. Every other new cell stands at
+# the centre of the cells that drive its inputs, which are placed first.
 proc eco_anchor { inst } {
-  set output [$inst findITerm Y]
-  foreach iterm [[$output getNet] getITerms] {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set other [$iterm getInst]
     if { $other ne $inst && [$other getPlacementStatus] ne "NONE" } {
-      return $other
+      return [$other getLocation]
     }
   }
+  set xs {}
+  set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || [$iterm isOutputSignal] } {
+    if { $net eq "NULL" || [$iterm isOutputSignal] || [$net isSpecial] } {
       continue
     }
     foreach other [$net getITerms] {
       if { [$other isOutputSignal] && [[$other getInst] getPlacementStatus] ne "NONE" } {
-        return [$other getInst]
+        lassign [[$other getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
       }
     }
   }
-  error "reconnection ECO: [$inst getName] has no placed neighbour"
+  if { [llength $xs] == 0 } {
+    error "reconnection ECO: [$inst getName] has no placed neighbour"
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
 foreach inst $added {
-  set anchor [eco_anchor $inst]
-  $inst setLocation {*}[$anchor getLocation]
+  $inst setLocation {*}[eco_anchor $inst]
   $inst setPlacementStatus PLACED
 }
 puts "Reconnection ECO: [llength $added] cells added, [dict size $touched] nets touched"

@@ -29,10 +29,15 @@ LANES = 4096
 SEEDS = (1, 2)
 HELD = {"scan_en": 0, "test_mode": 0}
 PORTS = (0, 1, 2)
-CELL_OR = "OR2x2_ASAP7_75t_L"
-CELL_AND = "AND2x2_ASAP7_75t_L"
-CELL_NOR = "NOR2x1_ASAP7_75t_L"
-CELL_INV = "INVx1_ASAP7_75t_L"
+CELL_OR = "OR2x2_ASAP7_75t_SL"
+CELL_AND = "AND2x2_ASAP7_75t_SL"
+CELL_INV = "INVx1_ASAP7_75t_SL"
+CELL_NAND2 = "NAND2x1_ASAP7_75t_SL"
+CELL_NAND3 = "NAND3x1_ASAP7_75t_SL"
+CELL_NOR2 = "NOR2x1_ASAP7_75t_SL"
+CELL_NOR3 = "NOR3x1_ASAP7_75t_SL"
+CELL_AND_STRONG = "AND2x4_ASAP7_75t_SL"
+CELL_NAND_STRONG = "NAND2x2_ASAP7_75t_SL"
 
 
 def fail(message):
@@ -80,65 +85,6 @@ def reconnect_lanes(netlist):
     return forced
 
 
-def reconnect_condition(netlist, values, port):
-    """reconnect_go of the port, from the register states (QN is the
-    inverted state)."""
-    mask = (1 << LANES) - 1
-
-    def state(pattern):
-        result = mask
-        for name in register(netlist, pattern):
-            result &= ~values[output_net(netlist, name)] & mask
-        return result
-
-    def all_zero(pattern):
-        result = mask
-        for name in register(netlist, pattern):
-            result &= values[output_net(netlist, name)]
-        return result
-
-    return (state(rf"u_port{port}\.u_fault\.severed\$.*") & state(rf"u_regs\.reconnect_req\[{port}\]\$.*")
-            & ~state(rf"u_port{port}\.u_fault\.tgt_rst_req\$.*") & mask
-            & all_zero(rf"u_port{port}\.u_rd_table\.open_count\[\d+\]\$.*")
-            & all_zero(rf"u_port{port}\.u_wr_table\.open_count\[\d+\]\$.*"))
-
-
-def fan_in(netlist, net, depth):
-    nets = [net]
-    frontier = [net]
-    for _ in range(depth):
-        following = []
-        for item in frontier:
-            if item not in netlist.driver:
-                continue
-            name, _ = netlist.driver[item]
-            cell, pins = netlist.instances[name]
-            if netlist.is_sequential(cell):
-                continue
-            following += [other for pin, other in pins.items() if not netlist.is_output(cell, pin)]
-        nets += following
-        frontier = following
-    return list(dict.fromkeys(nets))
-
-
-def reconnect_nets(netlist, values, port):
-    """One net, or two whose OR, gives the port's inverted reconnection
-    condition, in front of its reconnected register."""
-    mask = (1 << LANES) - 1
-    inverted = ~reconnect_condition(netlist, values, port) & mask
-    name = register(netlist, rf"u_port{port}\.u_fault\.reconnected\$.*")[0]
-    cone = fan_in(netlist, netlist.instances[name][1]["D"], 4)
-    single = [net for net in cone if values.get(net) == inverted]
-    if single:
-        return [single[0]]
-    for first in cone:
-        for second in cone:
-            if first < second and (values.get(first, 0) | values.get(second, 0)) == inverted \
-                    and values.get(first) != mask and values.get(second) != mask:
-                return [first, second]
-    fail(f"port {port}: no net or pair of nets in front of {name} gives the reconnection condition")
-
-
 def functional_loads(netlist, net):
     """Loads of a register output through buffers and inverters, each with
     its polarity (True where it sees the output itself) and the net that it
@@ -171,7 +117,44 @@ def ports_reached(netlist, name):
     return ports
 
 
-def build_patch(netlist, values):
+def condition_tree(netlist, port, prefix, cells):
+    """The port's reconnection condition and its inverse, built from the
+    registers' outputs in three levels of gates. The nets that already make
+    it in front of the reconnected register lie behind a chain of AND3s and
+    two buffers, which made the request gate 94 ps late."""
+    def outputs(patterns):
+        return [output_net(netlist, name) for pattern in patterns for name in sorted(register(netlist, pattern))]
+
+    ones = outputs([rf"u_port{port}\.u_rd_table\.open_count\[\d+\]\$.*",
+                    rf"u_port{port}\.u_wr_table\.open_count\[\d+\]\$.*",
+                    rf"u_port{port}\.u_fault\.tgt_rst_req\$.*"])
+    zeros = outputs([rf"u_port{port}\.u_fault\.severed\$.*", rf"u_regs\.reconnect_req\[{port}\]\$.*"])
+    if len(zeros) != 2:
+        fail(f"port {port}: {len(zeros)} of the severed and reconnect request registers found, not 2")
+
+    # Outputs are QN: an empty count and a target out of reset read 1,
+    # severed and asked to reconnect read 0. Each first-level gate is low
+    # where its inputs all hold, and so is each second-level gate's inverse.
+    def level(inputs, kind, cells_by_size):
+        names = []
+        for index in range(0, len(inputs), 3):
+            group = inputs[index:index + 3]
+            name = f"{prefix}_{kind}{len(names)}"
+            cells.append((name, cells_by_size[len(group)], {**dict(zip("ABC", group)), "Y": name + "_y"}))
+            names.append(name + "_y")
+        return names
+
+    first = level(ones, "all", {3: CELL_NAND3, 2: CELL_NAND2, 1: CELL_INV})
+    cells.append((f"{prefix}_asked", CELL_OR, {"A": zeros[0], "B": zeros[1], "Y": f"{prefix}_asked_y"}))
+    second = level(first + [f"{prefix}_asked_y"], "none", {3: CELL_NOR3, 2: CELL_NOR2})
+    if len(second) != 2:
+        fail(f"port {port}: {len(second)} second-level gates of the condition, not 2")
+    cells.append((f"{prefix}_go", CELL_AND_STRONG, {"A": second[0], "B": second[1], "Y": f"{prefix}_go_y"}))
+    cells.append((f"{prefix}_go_n", CELL_NAND_STRONG, {"A": second[0], "B": second[1], "Y": f"{prefix}_go_n_y"}))
+    return f"{prefix}_go_y", f"{prefix}_go_n_y"
+
+
+def build_patch(netlist):
     hold = register(netlist, r"u_port\d\.bist_hold_q\$.*")
     if len(hold) != 1:
         fail(f"expected one bist_hold_q register shared by the ports, found {len(hold)}")
@@ -186,8 +169,6 @@ def build_patch(netlist, values):
     cells = []
     moves = []
     for port in PORTS:
-        sources = reconnect_nets(netlist, values, port)
-        print(f"port {port}: reconnection condition, inverted, from {' | '.join(sources)}")
         mine = []
         for name, pin, polarity, net in loads:
             reached = ports_reached(netlist, name)
@@ -198,18 +179,7 @@ def build_patch(netlist, values):
         if not mine:
             fail(f"port {port}: no load of {hold[0]}")
         prefix = f"eco_reconnect_p{port}"
-        if any(polarity for _, _, polarity, _ in mine):
-            if len(sources) == 2:
-                cells.append((f"{prefix}_go_n", CELL_OR, {"A": sources[0], "B": sources[1], "Y": f"{prefix}_go_n_y"}))
-                go_n = f"{prefix}_go_n_y"
-            else:
-                go_n = sources[0]
-        if any(not polarity for _, _, polarity, _ in mine):
-            if len(sources) == 2:
-                cells.append((f"{prefix}_go", CELL_NOR, {"A": sources[0], "B": sources[1], "Y": f"{prefix}_go_y"}))
-            else:
-                cells.append((f"{prefix}_go", CELL_INV, {"A": sources[0], "Y": f"{prefix}_go_y"}))
-            go = f"{prefix}_go_y"
+        go, go_n = condition_tree(netlist, port, prefix, cells)
         gates = {}
         for name, pin, polarity, net in mine:
             if (net, polarity) not in gates:
@@ -221,6 +191,9 @@ def build_patch(netlist, values):
                 gates[(net, polarity)] = gate + "_y"
             moves.append((name, pin, gates[(net, polarity)]))
             print(f"port {port}: {name}/{pin} moves from {net} to {gates[(net, polarity)]}")
+        # A condition net that no gate reads is left out with its driver.
+        for unused in {go, go_n} - {pins["B"] for _, _, pins in cells}:
+            cells[:] = [cell for cell in cells if cell[2]["Y"] != unused]
     return cells, moves
 
 
@@ -284,7 +257,7 @@ def main():
     if not differ:
         fail("the final netlist already equals the synthesized patched RTL")
 
-    cells, moves = build_patch(final, values)
+    cells, moves = build_patch(final)
     apply_patch(final, cells, moves)
     check_names(final)
     compare(final, synthesized, forced)

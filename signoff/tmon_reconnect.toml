@@ -30,11 +30,11 @@ start = "build/flow/results/asap7/tmon/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the logic, netlist and wires change by the ECO's patch; every cell of the frozen design keeps its place"
 
-# The ECO's own targets: the ten gates of the patch, and no cell of the
+# The ECO's own targets: the 34 gates of the patch, and no cell of the
 # frozen design removed or moved.
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 34
 
 [[goal]]
 figure = "cells_removed"
