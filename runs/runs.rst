@@ -39,6 +39,8 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 28   clean checkout, 8 route threads         GDS, sign-off    +33.1      0.00       +5.2       0         0      --          52.2%        1.62%
 29   run 28's ECO in two sessions (flow-16)  ECO route        --         --         --         --        0      --          --           --
 30   clean checkout, release (flow-17)       GDS, sign-off    +33.1      0.00       +5.2       0         0      --          52.2%        1.62%
+31   reconnection ECO, first (flow-18)       GDS, sign-off    -94.2      -16.85     +5.2       --        0      --          52.2%        --
+32   reconnection ECO, rebuilt (flow-18)     GDS, sign-off    +33.7      0.00       +5.2       --        0      --          52.2%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -140,6 +142,10 @@ Run 29 ran the ECO stage in its two sessions (edits and global route on the C li
 jemalloc) on a copy of run 28's build folder at commit 27ec790 (record flow-16). It made the same edits, its router
 peaked at 40,136 MB against run 28's 46,969, and it wrote the same database as run 28's ECO stage, byte for byte. The
 finishing stage and sign-off were not run on it.
+
+Runs 31 and 32 are the reconnection ECO on run 30's database (record flow-18): the first patch missed setup at 386
+endpoints, and its sign-off run was stopped before its rtl, power and IR checks; the second built the reconnection
+condition again and gave SIGNOFF PASS in all four modes with every own check passing.
 
 Run 30 was ``make signoff`` in a fresh clone of commit 5550d8e with an empty build folder and an empty HOME on a new
 machine (record flow-17). It ran from synthesis to SIGNOFF PASS without a hand step, and every database from
