@@ -309,7 +309,7 @@ ci-early: ci-layout
 # the BIST run as the second workload, and the project's own checks (chains,
 # floorplan, utilization and SLVT share in the flow; four-state reset
 # simulation; scan shift through every chain of the routed netlist; the
-# proofs behind a mutant that the bench cannot reach; the reconnection race
+# proofs behind two mutants that the bench cannot reach; the reconnection race
 # on the patched RTL, and on the frozen RTL, where it must fail). Every step
 # runs, and make fails at the end if any step failed. The frozen design's
 # own sign-off run is make signoff-frozen.

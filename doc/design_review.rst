@@ -161,8 +161,8 @@ Three mutants of the sign-off check's default draw survived the bench. Each is a
    * - 8
      - ``tmon_timer_wheel`` (``u_port1.u_wr_wheel``)
      - ``~|armed`` stuck at 0 in ``idle``, so the owed count no longer restarts from zero while nothing is armed
-     - Open. On the frozen RTL it changes the owed count only through the reconnection fault described below, where the unmutated design also breaks the interface. It survives the bench on the reconnection ECO's RTL too (mutant 8 of that draw), and has not been analysed there.
-     - ``make reconnect-race`` (patched RTL) and ``make reconnect-race-test`` (frozen RTL, where it must fail)
+     - Proved harmless on the reconnection ECO's RTL, where it is mutant 8 of that draw too. A write that the wheel has seen issued stays armed or arming until its B is taken, and a B for an entry it has not seen issued comes only from the error responder, never in a cycle with an issue. So the count is already zero whenever nothing is armed or arming, and restarting it changes nothing. The proofs take these rules of the write table as assumptions, and they are not proved on the port. They rest on the ECO's hold at the request gate, without which the responder can mark a write issued in its last active cycle, as described below. Both proofs use the wheel at the design's 48 entries.
+     - ``mutant-proofs`` (proofs ``owed_idle`` and ``wheel_owed``); ``make reconnect-race`` and ``make reconnect-race-test`` for the frozen RTL's fault
    * - 106
      - ``tmon_timer_wheel`` (``u_port0.u_wr_wheel``)
      - ``arm_go`` inverted in ``clear_go``, so a slot is never cleared after it is read
@@ -174,4 +174,4 @@ Three mutants of the sign-off check's default draw survived the bench. Each is a
      - Proved harmless. The sequencer never sends a write behind with an address advance, and for every other step the changed collar matches the original.
      - ``mutant-proofs`` (proofs ``bist_step`` and ``collar_advance``)
 
-Mutant 8 led to a fault in the port. A request that leaves its input slice in the cycle of reconnection is allocated as on a severed port, so it is not passed to the target, but the port connects and the error responder stops. A read taken in that cycle is never answered. A write's W beats reach the target without their AW, and the responder marks the entry issued and complete in its last active cycle, so a B of that ID from the target is taken while the wheel has nothing armed. That is the only way found in which the mutant changes the owed count. The run ``make reconnect-race`` shows the fault on port 1. It issues a read, and then a write, at each of nine cycles around the one that brings the request to the slice output in the cycle of reconnection. It fails on the frozen RTL and stays failing until the port is fixed. The read is never answered, and the write's two W beats reach the target without their AW, so the port is severed again with ``TIMEOUT_B`` 286 cycles after it reconnected. The run reads signals inside the port to place each case, so it is not one of the bench runs, and sign-off neither runs nor counts it. The fix holds the request gate in the cycle of reconnection. It came after RTL freeze and is made by the reconnection ECO (specification, Reconnection ECO), on whose patched RTL the run passes, as do the twelve bench runs, coverage and the mutants check. ``make reconnect-race-test`` keeps the run failing on the frozen RTL.
+Mutant 8 led to a fault in the port. A request that leaves its input slice in the cycle of reconnection is allocated as on a severed port, so it is not passed to the target, but the port connects and the error responder stops. A read taken in that cycle is never answered. A write's W beats reach the target without their AW, and the responder marks the entry issued and complete in its last active cycle, so a B of that ID, if the target answered those beats, would be taken while the wheel has nothing armed. That is the only way found in which the mutant could change the owed count. The bench's target does not answer W beats without their AW, so no run shows the changed count. The run ``make reconnect-race`` shows the fault on port 1. It issues a read, and then a write, at each of nine cycles around the one that brings the request to the slice output in the cycle of reconnection. It fails on the frozen RTL and stays failing until the port is fixed. The read is never answered, and the write's two W beats reach the target without their AW, so the port is severed again with ``TIMEOUT_B`` 286 cycles after it reconnected. The run reads signals inside the port to place each case, so it is not one of the bench runs, and sign-off neither runs nor counts it. The fix holds the request gate in the cycle of reconnection. It came after RTL freeze and is made by the reconnection ECO (specification, Reconnection ECO), on whose patched RTL the run passes, as do the twelve bench runs, coverage and the mutants check. ``make reconnect-race-test`` keeps the run failing on the frozen RTL.

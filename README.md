@@ -57,7 +57,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 | `make sim` | the testbench's twelve runs on the RTL in Verilator |
 | `make xcheck`, `make scan-shift` | the four-state reset simulation in Icarus; the scan shift simulation through all 16 chains of the routed netlist |
 | `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test`, `make scan-shift-mode-test`, `make mutant-proofs-test`, `make handoff-lef-test`, `make handoff-timing-test` | each own check on a bad input, where it must fail |
-| `make mutant-proofs` | the two SBY proofs that mutant 111 changes no outcome (about 10 s) |
+| `make mutant-proofs` | the SBY proofs that mutant 111 of the frozen RTL's draw and mutant 8 of the patched RTL's change no outcome, two each (about 5 min) |
 | `make tap-test`, `make tap-test-bad` | the memory BIST procedure of the interface document (section TAP) through the TAP pins of the RTL, with stuck cells in single macros, against 56 expected TDO values (about 20 s); the bad case expects two wrong values |
 | `make reconnect-race`, `make reconnect-race-test` | a read and a write issued around the cycle in which a severed port reconnects, on the ECO's patched RTL; the bad case runs it on the frozen RTL, where the read must be lost and the write's W beats must reach the target without their AW |
 | `make reconnect-patch-test` | the ECO's patch script given the frozen design's own synthesis as the patched RTL, which it must refuse |
@@ -80,7 +80,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 
 - A response that the target returns before it accepts the matching request, and that waits in the first response stage while the target accepts it, is taken as that request's response (design review DR-18). The interface states this.
 - The frozen RTL loses a read or write that leaves its input slice in the cycle that a severed port reconnects (design review, mutation survivors). The reconnection ECO fixes it in the design that is handed off (specification, Reconnection ECO). `make reconnect-race` reads signals inside the port to place each case, so it runs on the RTL only; the ECO's netlist rests on sign-off's equivalence and RTL checks and on the patch script's simulation.
-- Mutants 8 and 111 survive the frozen RTL's draw (8 and 110 in the patched RTL's). Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome. Mutant 8 changed one on the frozen RTL only through the reconnection fault, and has not been analysed on the patched RTL. Mutant 106 is now killed by `test=sever`.
+- Mutants 8 and 111 survive the frozen RTL's draw (8 and 110 in the patched RTL's), and sign-off counts them as survivors. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome. Two more show that mutant 8 changes no outcome on the patched RTL, under the write table's rules taken as assumptions, which are not proved on the port (design review, mutation survivors). Mutant 106 is now killed by `test=sever`.
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
 - An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 33 min 19 s and 40,151 MB for 13 nets in run 30 (record flow-17), 31 min 58 s and 40,107 MB for the reconnection ECO's 89 nets in run 32 (record flow-18). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
 - The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB. Both are under 40,960 MB, the route stage by only 296 MB, and the router has no setting for its batch size.
