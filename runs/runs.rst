@@ -41,6 +41,8 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 30   clean checkout, release (flow-17)       GDS, sign-off    +33.1      0.00       +5.2       0         0      --          52.2%        1.62%
 31   reconnection ECO, first (flow-18)       GDS, sign-off    -94.2      -16.85     +5.2       --        0      --          52.2%        --
 32   reconnection ECO, rebuilt (flow-18)     GDS, sign-off    +33.7      0.00       +5.2       --        0      --          52.2%        1.62%
+33   clean checkout of the ECO, lost         --               --         --         --         --        --     --          --           --
+34   clean checkout, slower host (flow-19)   ECO finishing    --         --         --         0         0      --          --           --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -146,6 +148,12 @@ finishing stage and sign-off were not run on it.
 Runs 31 and 32 are the reconnection ECO on run 30's database (record flow-18): the first patch missed setup at 386
 endpoints, and its sign-off run was stopped before its rtl, power and IR checks; the second built the reconnection
 condition again and gave SIGNOFF PASS in all four modes with every own check passing.
+
+Run 33 was ``make signoff`` in a fresh clone of commit a28a011, lost when its machine stopped about ten minutes in.
+Run 34 was the same command on a new machine of the same kind without swap (record flow-19). Every stage took 1.5 to
+2.3 times as long as in run 30, and the run was stopped at the end of the working session in the flow's IR estimate after
+the reconnection ECO's finishing stage, before the hand-off views and the sign-off run. Its placement and the frozen design's final database are the same files as run 30's, so the
+frozen design's figures are run 30's, and its route columns are the route stage's.
 
 Run 30 was ``make signoff`` in a fresh clone of commit 5550d8e with an empty build folder and an empty HOME on a new
 machine (record flow-17). It ran from synthesis to SIGNOFF PASS without a hand step, and every database from

@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 32 (`runs/runs.rst`), the reconnection ECO on run 30's database, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is run 30's placed design.
 
-**Status: SIGNOFF PASS on run 32, the reconnection ECO (record flow-18).** The design that is handed off is the frozen design of release 1.0 (run 30, `make signoff` from a clean checkout of commit 5550d8e, SIGNOFF PASS, record flow-17) with one ECO: `eco/reconnect.patch` holds each port's request gate in the cycle in which a severed port reconnects, so that no request is lost there. The patch script added 34 SLVT gates and moved seven load pins on run 30's routed database, no cell of the frozen design moved or was removed, and the route session rerouted the 89 touched nets to zero markers (router peak 40,107 MB). The ECO's own sign-off configuration (`signoff/tmon_reconnect.toml`, same limits, a `[frozen]` table) gave SIGNOFF PASS with 30 checks passed in all four modes (antenna, levels, faults and record not applicable): setup +33.7 ps at SS in func, capture and bist modes (+171.0 ps in shift), hold +5.2 ps at FF in every mode, equivalence of the final netlist with the synthesized patched RTL, and the gate-level BIST run on all twelve macros through the TAP. Every own check of `make signoff` passed, `make reconnect-race` on the patched RTL among them. Run 32 ran these steps of `make signoff` on run 30's build folder, not from a clean checkout; `make signoff` from a clean checkout with the ECO has not run yet.
+**Status: SIGNOFF PASS on run 32, the reconnection ECO (record flow-18).** The design that is handed off is the frozen design of release 1.0 (run 30, `make signoff` from a clean checkout of commit 5550d8e, SIGNOFF PASS, record flow-17) with one ECO: `eco/reconnect.patch` holds each port's request gate in the cycle in which a severed port reconnects, so that no request is lost there. The patch script added 34 SLVT gates and moved seven load pins on run 30's routed database, no cell of the frozen design moved or was removed, and the route session rerouted the 89 touched nets to zero markers (router peak 40,107 MB). The ECO's own sign-off configuration (`signoff/tmon_reconnect.toml`, same limits, a `[frozen]` table) gave SIGNOFF PASS with 30 checks passed in all four modes (antenna, levels, faults and record not applicable): setup +33.7 ps at SS in func, capture and bist modes (+171.0 ps in shift), hold +5.2 ps at FF in every mode, equivalence of the final netlist with the synthesized patched RTL, and the gate-level BIST run on all twelve macros through the TAP. Every own check of `make signoff` passed, `make reconnect-race` on the patched RTL among them. Run 32 ran these steps of `make signoff` on run 30's build folder, not from a clean checkout. Run 34, `make signoff` from a clean checkout of commit a28a011 on a machine of the same kind without swap, built the frozen design's final database again as the same file as run 30's and the ECO's final database with the same router markers as run 32, but every stage took 1.5 to 2.3 times as long there and it was stopped before the sign-off run (record flow-19). So `make signoff` from a clean checkout with the ECO has not reached its verdict, and at that machine's pace it takes about 10.5 to 11 hours, over the 6 h bound (`signoff/pending`, row `release`).
 
 ## RTL freeze
 
@@ -83,7 +83,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - Mutants 8 and 111 survive the frozen RTL's draw (8 and 110 in the patched RTL's), and sign-off counts them as survivors. Two proofs (`make mutant-proofs`) show that mutant 111 changes no outcome. Two more show that mutant 8 changes no outcome on the patched RTL, under the write table's rules taken as assumptions, which are not proved on the port (design review, mutation survivors). Mutant 106 is now killed by `test=sever`.
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
 - An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 33 min 19 s and 40,151 MB for 13 nets in run 30 (record flow-17), 31 min 58 s and 40,107 MB for the reconnection ECO's 89 nets in run 32 (record flow-18). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
-- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB. Both are under 40,960 MB, the route stage by only 296 MB, and the router has no setting for its batch size.
+- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB, and in run 34, on a machine without swap, at 40,676 MB and 40,179 MB. Both are under 40,960 MB, the route stage by only 284 MB, and the router has no setting for its batch size.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
 - Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"), and run 30 has +5.2 ps in every mode by sign-off's timing.
