@@ -320,7 +320,7 @@ RECONNECT_CONFIG := signoff/tmon_reconnect.toml
 # committed copies, the sign-off run takes 11 cores, and the checks of the
 # views and the other steps run beside it on the rest.
 signoff:
-	$(MAKE) -k flow handoff; flow=$$?; \
+	$(MAKE) -k flow handoff build/eco/design.json; flow=$$?; \
 	$(MAKE) -k -j 2 signoff-run signoff-rest && exit $$flow
 
 .PHONY: signoff-rest
@@ -329,13 +329,13 @@ signoff-rest:
 		tap-test tap-test-bad \
 		handoff-lef-test handoff-timing-test HANDOFF_JOBS=2
 
-signoff-run:
+signoff-run: build/eco/design.json
 	signoff run $(RECONNECT_CONFIG) -j 11 --out build/signoff/tmon-reconnect
 
 signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
 
-signoff-bist-ir:
+signoff-bist-ir: build/eco/design.json
 	signoff run $(RECONNECT_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
 
 include mk/xcheck.mk

@@ -12,15 +12,17 @@ RECONNECT_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	VERILOG_FILES='$(sort $(addprefix $(CURDIR)/$(RECONNECT_RTL)/,$(notdir $(wildcard rtl/*.sv))))' $(FLOW_ARGS)
 
 .PHONY: eco-rtl eco-synth
+# The sign-off run and the BIST IR run each make the copy, side by side, so
+# every run patches in a folder of its own.
 eco-rtl:
-	rm -rf build/eco/patched
-	mkdir -p build/eco/patched $(RECONNECT_RTL)/sim
-	cp -r rtl build/eco/patched/
-	patch -s -p1 -d build/eco/patched < eco/reconnect.patch
-	for file in $$(cd build/eco/patched && find rtl -name '*.sv'); do \
-		cmp -s build/eco/patched/$$file build/eco/$$file || cp build/eco/patched/$$file build/eco/$$file; \
-	done
-	rm -rf build/eco/patched
+	mkdir -p $(RECONNECT_RTL)/sim
+	patched=$$(mktemp -d build/eco/patched.XXXXXX) && \
+	cp -r rtl $$patched/ && \
+	patch -s -p1 -d $$patched < eco/reconnect.patch && \
+	for file in $$(cd $$patched && find rtl -name '*.sv'); do \
+		cmp -s $$patched/$$file build/eco/$$file || mv -f $$patched/$$file build/eco/$$file; \
+	done; \
+	status=$$?; rm -rf $$patched; exit $$status
 
 eco-synth: sources eco-rtl
 	$(RECONNECT_ORFS) synth
@@ -29,9 +31,10 @@ eco-synth: sources eco-rtl
 # design.json that names the patched files.
 RECONNECT_DESIGN := build/eco/design.json
 $(RECONNECT_DESIGN): design.json eco-rtl
-	sed 's|"rtl/|"$(RECONNECT_RTL)/|' design.json > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+	copy=$$(mktemp $@.XXXXXX) && \
+	sed 's|"rtl/|"$(RECONNECT_RTL)/|' design.json > $$copy && \
+	{ cmp -s $$copy $@ || mv -f $$copy $@; }; \
+	status=$$?; rm -f $$copy; exit $$status
 
 # FUNCTIONAL PATCH
 # The patch is computed from the frozen design's final netlist and the
