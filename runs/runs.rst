@@ -43,6 +43,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 32   reconnection ECO, rebuilt (flow-18)     GDS, sign-off    +33.7      0.00       +5.2       --        0      --          52.2%        1.62%
 33   clean checkout of the ECO, lost         --               --         --         --         --        --     --          --           --
 34   clean checkout, slower host (flow-19)   ECO finishing    --         --         --         0         0      --          --           --
+35   clean checkout, verdict (flow-20)       GDS, sign-off    +33.7      0.00       +5.2       --        0      --          52.2%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -148,6 +149,11 @@ finishing stage and sign-off were not run on it.
 Runs 31 and 32 are the reconnection ECO on run 30's database (record flow-18): the first patch missed setup at 386
 endpoints, and its sign-off run was stopped before its rtl, power and IR checks; the second built the reconnection
 condition again and gave SIGNOFF PASS in all four modes with every own check passing.
+
+Run 35 took run 34's build folder to the end of ``make signoff`` (record flow-20). Make redid no stage up to the
+ECO's final database. The sign-off run first stopped because a clean checkout never made the patched design's
+description, and after that fix it gave SIGNOFF PASS with the figures of run 32 and every own check passing. The
+whole command took about 8 h 57 min on that machine, in two working sessions.
 
 Run 33 was ``make signoff`` in a fresh clone of commit a28a011, lost when its machine stopped about ten minutes in.
 Run 34 was the same command on a new machine of the same kind without swap (record flow-19). Every stage took 1.5 to

@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 32 (`runs/runs.rst`), the reconnection ECO on run 30's database, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is run 30's placed design.
 
-**Status: SIGNOFF PASS on run 32, the reconnection ECO (record flow-18).** The design that is handed off is the frozen design of release 1.0 (run 30, `make signoff` from a clean checkout of commit 5550d8e, SIGNOFF PASS, record flow-17) with one ECO: `eco/reconnect.patch` holds each port's request gate in the cycle in which a severed port reconnects, so that no request is lost there. The patch script added 34 SLVT gates and moved seven load pins on run 30's routed database, no cell of the frozen design moved or was removed, and the route session rerouted the 89 touched nets to zero markers (router peak 40,107 MB). The ECO's own sign-off configuration (`signoff/tmon_reconnect.toml`, same limits, a `[frozen]` table) gave SIGNOFF PASS with 30 checks passed in all four modes (antenna, levels, faults and record not applicable): setup +33.7 ps at SS in func, capture and bist modes (+171.0 ps in shift), hold +5.2 ps at FF in every mode, equivalence of the final netlist with the synthesized patched RTL, and the gate-level BIST run on all twelve macros through the TAP. Every own check of `make signoff` passed, `make reconnect-race` on the patched RTL among them. Run 32 ran these steps of `make signoff` on run 30's build folder, not from a clean checkout. Run 34, `make signoff` from a clean checkout of commit a28a011 on a machine of the same kind without swap, built the frozen design's final database again as the same file as run 30's and the ECO's final database with the same router markers as run 32, but every stage took 1.5 to 2.3 times as long there and it was stopped before the sign-off run (record flow-19). So `make signoff` from a clean checkout with the ECO has not reached its verdict, and at that machine's pace it takes about 10.5 to 11 hours, over the 6 h bound (`signoff/pending`, row `release`).
+**Status: SIGNOFF PASS on run 35, the reconnection ECO built from a clean checkout (records flow-19 and flow-20).** The design that is handed off is the frozen design of release 1.0 (run 30, `make signoff` from a clean checkout of commit 5550d8e, SIGNOFF PASS, record flow-17) with one ECO: `eco/reconnect.patch` holds each port's request gate in the cycle in which a severed port reconnects, so that no request is lost there. The patch script added 34 SLVT gates and moved seven load pins on run 30's routed database, no cell of the frozen design moved or was removed, and the route session rerouted the 89 touched nets to zero markers (router peak 40,107 MB). The ECO's own sign-off configuration (`signoff/tmon_reconnect.toml`, same limits, a `[frozen]` table) gave SIGNOFF PASS with 30 checks passed in all four modes (antenna, levels, faults and record not applicable): setup +33.7 ps at SS in func, capture and bist modes (+171.0 ps in shift), hold +5.2 ps at FF in every mode, equivalence of the final netlist with the synthesized patched RTL, and the gate-level BIST run on all twelve macros through the TAP. Every own check of `make signoff` passed, `make reconnect-race` on the patched RTL among them. Run 32 (record flow-18) first gave this verdict on run 30's build folder. Runs 34 and 35 then built the same design with `make signoff` from a fresh clone with an empty build folder, in two working sessions on a slower machine of the same kind without swap: run 34 (commit a28a011) built the frozen design's final database as the same file as run 30's and the ECO's final database with the same router markers as run 32, and run 35 ran the last steps, the hand-off views and the checks in the same folder, at commits 68beb7c and 41d7254, which change no input of the flow. Run 35 found that a clean checkout never made `build/eco/design.json`, which the ECO's sign-off configuration reads, so the sign-off run could not start; commit 41d7254 fixes that. It then gave SIGNOFF PASS with every figure equal to run 32's, and every own check of `make signoff` passed. The whole command took about 8 h 57 min on that machine (5 h 44 min to the ECO's final database, of which 3 h 58 min in three full-die detailed routes, 37 min for the last steps and the views, 2 h 36 min for the sign-off run), so it does not yet fit the 6 h bound in one run (`signoff/pending`, row `release`).
 
 ## RTL freeze
 
@@ -40,6 +40,8 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 | coverage | 90% of lines and branches | 99.92% of lines (1,249 of 1,250), 99.28% of branches | run 32, sign-off (patched RTL) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivors are listed in the design review | run 32, sign-off (patched RTL) |
 | instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (the specification, section Size, derives it unit by unit), 122,354 in the final database with the ECO's 34 gates; sign-off's size check passes | runs 30 and 32, sign-off |
+
+Run 35, the clean-checkout build of the same design, gave in its sign-off run the same worst setup and hold slack in every mode at SS and FF, and the same IR drop, power, area, wire length, coverage and mutant figures as the rows above, and its record check left `runs/signoff.csv` unchanged. Its timing reports were not compared path by path with run 32's.
 
 ## Using it
 
