@@ -15,7 +15,12 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/tmon/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/tmon/$(FLOW_VARIANT)
-FLOW_THREADS := 8
+# Threads are pinned, since the placer and the repairs do not repeat exactly
+# across thread counts. Synthesis to the global route run on 6, and the
+# route, the ECO stage and the finishing stage on the router's 8
+# (flow/detail_route.mk), as the run of record did. The CI variant keeps 8.
+FLOW_THREADS := 6
+CI_THREADS   := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_ARGS    ?=
 
@@ -103,7 +108,7 @@ ECO_SPEF    := $(FLOW_WORK)/objects/asap7/tmon/$(ECO_VARIANT)/eco_route.spef
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 .PHONY: flow-eco
 flow-eco: flow-route
@@ -147,7 +152,7 @@ FINAL_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(FINAL_VARIANT)
 FINAL_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FINAL_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 # The scan chains are traced on the final database, which gives the chain
 # description for hand-off.
@@ -229,7 +234,7 @@ CI_RESULTS := $(FLOW_WORK)/results/asap7/tmon/$(CI_VARIANT)
 CI_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(CI_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	NUM_CORES=$(CI_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	ABC_AREA=1 REMOVE_ABC_BUFFERS=1 CORNERS=slow GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 $(FLOW_ARGS)
 
 flow-ci: sources
@@ -323,8 +328,11 @@ signoff-rest:
 		tap-test tap-test-bad \
 		handoff-lef-test handoff-timing-test HANDOFF_JOBS=2
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon
+	signoff run $(SIGNOFF_CONFIG) -j 11 --out build/signoff/tmon $(SIGNOFF_ARGS)
 
 signoff-bist-ir:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=test=bist -D power_mode=bist -j 4 --out build/signoff/bist-ir
