@@ -1,19 +1,19 @@
 name,figure,value
-tmon,bench_cycles,5178
+tmon,bench_cycles,5181
 tmon,bench_sustained_pct,100
-tmon,cell_area_um2,17485.7
+tmon,cell_area_um2,18223
 tmon,core_area_um2,39317
 tmon,die_area_um2,41313.9
-tmon,excepted_endpoints,66018
+tmon,excepted_endpoints,66294
 tmon,exceptions,53
-tmon,hold_slack_ns,0.003027
+tmon,hold_slack_ns,0.004886
 tmon,max_delays_ns,1.176
 tmon,period_ns,1.176
-tmon,power_mw,128.906
-tmon,setup_slack_ns,0.02992
-tmon,synth_cells,118480
-tmon,timed_endpoints,171574
-tmon,wire_length_um,644609
+tmon,power_mw,130.222
+tmon,setup_slack_ns,0.010553
+tmon,synth_cells,121006
+tmon,timed_endpoints,176590
+tmon,wire_length_um,659566
 tmon-reconnect,bench_cycles,5178
 tmon-reconnect,bench_sustained_pct,100
 tmon-reconnect,cell_area_um2,17734.3
