@@ -191,7 +191,7 @@ RTL simulation of the delivered design at 48 entries against the requirements, A
    * - DR-27
      - The flow's IR check (``flow/ir.tcl``) was given the plan's 50 mW at a 0.70 V base on the slow corner, whose supply is 0.63 V, against a measured 129.1 mW. Its model gave 4.7% per 100 mW against sign-off's 1.25%, so the check passed on a load that the design does not have.
      - medium
-     - The solver also drew the timer's own power of every cell (137 mW), which the report did not show, so the check now reads no Liberty. It draws the measured 129.1 mW with sign-off's 80.5 mW in the SRAMs and judges the drop against the slow corner's 0.63 V: 2.08% on VSS, against 1.69% by the same model and 1.62% by sign-off at 0.70 V.
+     - The solver also drew the timer's own power of every cell (137 mW), which the report did not show, so the check now reads no Liberty. It draws sign-off's measured power with its 80.5 mW in the SRAMs and judges the drop against the slow corner's 0.63 V: 2.08% on VSS at run 32's 129.1 mW, against 1.69% by the same model and 1.62% by sign-off at 0.70 V, and 2.09% at run 38's 130.2 mW.
      - ``make flow-ir``; runs 36 and 37 (record flow-21)
    * - DR-28
      - A target that waits for WVALID before it raises AWREADY, which AXI4 allows, while the router delays the burst's W data by more than ``AW_WAIT`` counted cycles (1,024 at reset). The AW wait counts every such cycle, and the healthy target is cut off with ``TIMEOUT_AW``.

@@ -6,7 +6,7 @@ Hickory-TMON is placed once per NoC quadrant, between the quadrant router and it
 Hand-off
 --------
 
-``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed. The views of release 1.0 came from run 30, ``make signoff`` from a clean checkout of commit 5550d8e. The committed views come from run 32, the reconnection ECO on run 30's database, whose sign-off run compared them (record flow-18). They are not yet views of the current RTL, whose response checks were repaired after run 32 and which has not been laid out (README, Status).
+``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed. The views of release 1.0 came from run 30, ``make signoff`` from a clean checkout of commit 5550d8e. The committed views come from run 38, whose sign-off run compared them (record flow-23). It is the sign-off run of run 37's layout of the current RTL, with its repaired response checks (record flow-22).
 
 .. list-table::
    :header-rows: 1
@@ -255,21 +255,21 @@ The block runs on one supply pair, ``VDD`` and ``VSS``. The figures below are si
      - per VDD bump
      - per VSS bump
    * - the bench's workload (``test=workload``), func mode
-     - run 32, sign-off
-     - 129.1 mW
+     - run 38, sign-off
+     - 130.2 mW
      - 80.5 mW
-     - 1.41%
-     - 1.62%
-     - 16.7 mA
-     - 18.4 mA
+     - 1.42%
+     - 1.63%
+     - 16.9 mA
+     - 18.6 mA
    * - memory BIST (``test=bist``), bist mode
-     - run 32, ``make signoff-bist-ir``
-     - 117.8 mW
+     - run 38, ``make signoff-bist-ir``
+     - 119.0 mW
      - 80.5 mW
      - 1.39%
-     - 1.59%
-     - 15.3 mA
-     - 16.8 mA
+     - 1.60%
+     - 15.5 mA
+     - 17.0 mA
 
 The macros' share is sign-off's estimate from their Liberty and the specification's macro power, not from their activity, and it is the same in both rows. The IR drop is the static drop on each rail within the block. The current per bump is the power divided by the supply voltage and shared equally among the rail's bumps over the block (11 for VDD, 10 for VSS). It is a mean, since a bump's share depends on the load around it. Sign-off's IR check writes the current of every segment of the grid, from which each bump's share could be read, and we have not read it.
 

@@ -286,7 +286,7 @@ Power grid
 
 Signals route on M2 to M7. Power uses M1 and M2 rails, straps on M5, M6 and M7 at a 2.7 um pitch (0.12, 0.288 and 0.544 um wide), and M8 and M9 strap pairs (2 um wide, 1.125 um apart, every 6.25 um) with a pair centred on every bump row and column. The bumps are assumed on a 50 um checkerboard centred on the core (integration notes). The SRAMs' M4 supply bars are picked up by M5 straps over each macro. Vias above M6 have explicit cut pitches, because the default arrays break the via spacing rules.
 
-At the kit's usual 5.4 um pitch on M5 to M7 the grid dropped 3.03% of the supply on the floorplan, with the bump sources and an estimated 50 mW (run 2); at 2.7 um it dropped 1.84% on the earlier 358.02 um core (run 13). On the frozen outline the bump grid has seven columns instead of eight, and the same estimate drops 1.93% on VDD and 2.37% on VSS (run 16), just inside the 2.4% limit. All are estimates, and they also drew the timer's own power of every cell, 137 mW at the slow corner on top of the estimate, which made run 16's figure about four times too high (run 36). Without it, at the measured 129.1 mW, of which sign-off puts 80.5 mW in the SRAMs, and at the slow corner's 0.63 V, the check gives 1.78% on VDD and 2.08% on VSS on the repaired RTL's floorplan (run 37), and the flow's model agrees with sign-off's analysis within 0.07 points at the same load and supply (run 36). The cost is signal capacity on M5 to M7, which global routing must judge.
+At the kit's usual 5.4 um pitch on M5 to M7 the grid dropped 3.03% of the supply on the floorplan, with the bump sources and an estimated 50 mW (run 2); at 2.7 um it dropped 1.84% on the earlier 358.02 um core (run 13). On the frozen outline the bump grid has seven columns instead of eight, and the same estimate drops 1.93% on VDD and 2.37% on VSS (run 16), just inside the 2.4% limit. All are estimates, and they also drew the timer's own power of every cell, 137 mW at the slow corner on top of the estimate, which made run 16's figure about four times too high (run 36). Without it, at the measured 130.2 mW, of which sign-off puts 80.5 mW in the SRAMs, and at the slow corner's 0.63 V, the check gives 1.79% on VDD and 2.09% on VSS on the repaired RTL's floorplan (run 38), and the flow's model agrees with sign-off's analysis within 0.07 points at the same load and supply (run 36). The cost is signal capacity on M5 to M7, which global routing must judge.
 
 Test
 ----

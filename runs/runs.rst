@@ -46,6 +46,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 35   clean checkout, verdict (flow-20)       GDS, sign-off    +33.7      0.00       +5.2       --        0      --          52.2%        1.62%
 36   IR check without Liberty (flow-21)      floorplan        --         --         --         --        --     --          --           1.53%
 37   repaired RTL, first layout (flow-22)    GDS, timing      +10.6      0.00       +5.1       0         0      --          53.5%        2.08%
+38   repaired RTL, verdict (flow-23)         GDS, sign-off    +10.6      0.00       +4.9       --        0      --          53.5%        1.63%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -179,3 +180,7 @@ Run 37 is the first layout of the repaired RTL (record flow-22), synthesis to GD
 the routes). Its timing and hold columns are the flow's own on the final database with extracted parasitics,
 utilization is the floorplan check's and IR the floorplan check's at the measured load and 0.63 V. Its route peaked
 at 41,264 MB, over the 40,960 MB of a machine without swap.
+
+Run 38 took run 37's build folder to the end of ``make signoff`` (record flow-23) and gave SIGNOFF PASS. Make redid
+no layout stage, so its figures are sign-off's on run 37's final database: timing with extracted parasitics and 5%
+OCV, and IR on VSS at the workload's 130.2 mW.
