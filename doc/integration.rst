@@ -333,7 +333,7 @@ The interface document, section TAP, gives the instructions, the status register
 Known limits
 ------------
 
-* **Views of release 1.0.** Release 1.0 loses a read or write that leaves a port's input slice in the cycle in which the severed port reconnects, and its response checks have the faults that the design review lists as DR-18 and DR-21 to DR-26. A chip that took the views of release 1.0 must take new ones once the current RTL has been laid out and signed off.
+* **Views of release 1.0.** Release 1.0 loses a read or write that leaves a port's input slice in the cycle in which the severed port reconnects, and its response checks have the faults that the design review lists as DR-18 and DR-21 to DR-26. A chip that took the views of release 1.0 must take the current RTL's, which sign-off passed in run 38 and which are not yet a release.
 * **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. Off the 0.192 um grid every pin of the layer whose tracks miss is lost. ``make handoff-access`` places the committed abstract in a small top level and runs OpenROAD's pin access on every signal pin: at x = 76.032 um all 2,052 pins have access points, and at x = 75.600 um, on the M5 tracks and 0.016 um off the M7 tracks, none of the 1,026 M7 pins has one (``make handoff-access-test``, which expects that failure).
 * **Timing models.** The models are written in func mode. The chip times the test modes with the netlist, the SPEF and the hand-off SDC of each mode. The SRAM macros' delays inside both models come from their single typical view, with the derate given under Timing budgets at the boundary.
 * **Scan in RTL.** The RTL ties ``scan_out`` low, and the chains exist only in the netlist. A chip simulation of scan must use the netlist and take the chains from ``tmon_scan_chains.txt``.
