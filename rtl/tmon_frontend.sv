@@ -37,6 +37,7 @@ module tmon_frontend
   input  logic                m_wvalid,
   input  logic                m_wready,
   input  logic                m_wlast,
+  input  logic                m_w_ahead,         // the target completed more W bursts than it took AWs
   input  logic [5:0]          m_w_entry,
   input  logic [7:0]          m_w_len,
   input  logic                m_rvalid,
@@ -228,7 +229,13 @@ module tmon_frontend
   logic        aw_count_full;
   logic        aw_reached;
 
+  // A target may wait for WVALID before it raises AWREADY. A waiting cycle is therefore
+  // counted only while a W beat is valid at the target or once the target has taken the
+  // whole burst, and the count holds while the router withholds the data.
+  logic        aw_charged;
+
   assign aw_waiting = m_awvalid & ~m_awready;
+  assign aw_charged = write_charged & (m_wvalid | m_w_ahead);
   assign aw_count_full = &aw_count_q;
   assign aw_reached = aw_count_q >= aw_limit_q;
 
@@ -237,7 +244,7 @@ module tmon_frontend
       aw_count_q <= '0;
     end else if (clear | ~aw_waiting) begin
       aw_count_q <= '0;
-    end else if (write_charged & ~aw_count_full) begin
+    end else if (aw_charged & ~aw_count_full) begin
       aw_count_q <= aw_count_q + 16'd1;
     end
   end
@@ -248,7 +255,7 @@ module tmon_frontend
       aw_timeout_id <= '0;
       aw_timeout_entry <= '0;
     end else begin
-      aw_timeout <= ~clear & aw_waiting & write_charged & aw_reached;
+      aw_timeout <= ~clear & aw_waiting & aw_charged & aw_reached;
       aw_timeout_id <= m_awid;
       aw_timeout_entry <= m_aw_entry;
     end

@@ -469,7 +469,25 @@ module tmon_port
   logic                r_fails;
   logic                r_fail_q;
 
-  assign m_axi_rready = r_room | cut[4];
+  // TARGET-SIDE READIES IN RESET
+  // The cut replicas are high in reset, so the R and B readies are gated by flops of
+  // their own that are low from the first clock edge of a core reset until the core
+  // leaves it, and no response is taken while the tables are in reset. Each flop has
+  // its own process marked keep, so that the equal flops stay apart by their slices.
+  logic [1:0] rsp_open_q;         // 0: R, 1: B
+
+  for (genvar i = 0; i < 2; i++) begin : g_rsp_open
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_open_q[i] <= 1'b0;
+      end else begin
+        rsp_open_q[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign m_axi_rready = (r_room | cut[4]) & rsp_open_q[0];
   assign r_arrive = cut[4] ? err_r_valid : m_axi_rvalid & r_room;
 
   always_ff @(posedge clk) begin
@@ -523,7 +541,7 @@ module tmon_port
   logic                b_fails;
   logic                b_fail_q;
 
-  assign m_axi_bready = b_room | cut[6];
+  assign m_axi_bready = (b_room | cut[6]) & rsp_open_q[1];
   assign b_arrive = cut[6] ? err_b_valid : m_axi_bvalid & b_room;
 
   always_ff @(posedge clk) begin
@@ -814,6 +832,7 @@ module tmon_port
     .m_wvalid        (m_axi_wvalid),
     .m_wready        (m_axi_wready),
     .m_wlast         (m_axi_wlast),
+    .m_w_ahead       (aw_lead_q[7]),
     .m_w_entry       (w_out_entry),
     .m_w_len         (w_out_len),
     .m_rvalid        (m_axi_rvalid),
