@@ -33,6 +33,7 @@ module tmon_axi_checks
 
   bit   rst_q = 0;
   bit   core_window = 0;          // from core reset until the port connects
+  int   high_edges = 0;           // edges seen with rst_n high since it was last low
   int   severed_edges = 0;
   int   reported = 0;
 
@@ -56,6 +57,8 @@ module tmon_axi_checks
 
   always @(posedge clk) begin
     if (!rst_n) seen_reset = 1'b1;
+    if (!rst_n) high_edges = 0;
+    else if (high_edges < 4) high_edges++;
 
     // CORE RESET AND TARGET RESET TIME
 
@@ -64,16 +67,24 @@ module tmon_axi_checks
         fail($sformatf("router readies high in core reset (ar %0b aw %0b w %0b)", s_arready, s_awready, s_wready));
       if (s_rvalid || s_bvalid) fail("R or B valid to the router in core reset");
       if (m_arvalid || m_awvalid || m_wvalid) fail("request valid to the target in core reset");
-      if (!m_rready || !m_bready) fail("target responses not taken in core reset");
       if (!tgt_rst_req) fail("tgt_rst_req low in core reset");
       if (fault_severed) fail("fault_severed high in core reset");
     end
     if (!rst_n) core_window = 1'b1;
     else if (!tgt_rst_req) core_window = 1'b0;
+
+    // The core leaves reset on the second edge after rst_n rises. The third edge seen here with
+    // rst_n high still samples the readies of that cycle, so they must be low up to it.
+    if (rst_q || (rst_n && core_window && high_edges <= 3)) begin
+      if (m_rready || m_bready)
+        fail($sformatf("target responses taken in core reset (rready %0b bready %0b, %s)", m_rready, m_bready,
+                       rst_n ? $sformatf("edge %0d after rst_n rose", high_edges) : "rst_n low"));
+    end
     if (rst_n && core_window && !rst_q) begin
       if (s_arready || s_awready || s_wready)
         fail("router readies high before the port connected after core reset");
-      if (!m_rready || !m_bready) fail("target responses not taken before the port connected");
+      if (high_edges > 3 && (!m_rready || !m_bready))
+        fail("target responses not taken before the port connected");
       if (m_arvalid || m_awvalid || m_wvalid) fail("request valid to the target before the port connected");
     end
 

@@ -52,6 +52,7 @@ module tmon_ref
   logic [31:0] addr_wait[3] = '{default: '0};
   logic [31:0] tgt_rst_len[3] = '{default: '0};
   logic [15:0] tgt_rst_len_field[3];
+  logic [15:0] aw_wait_field[3];
 
   function automatic void reset_registers();
     irq_status = 32'h0;
@@ -142,13 +143,14 @@ module tmon_ref
   end
 
   always_comb for (int p = 0; p < 3; p++) tgt_rst_len_field[p] = tgt_rst_len[p][15:0];
+  always_comb for (int p = 0; p < 3; p++) aw_wait_field[p] = addr_wait[p][31:16];
 
   initial reset_registers();
 
   // PORT SCOREBOARDS
 
   tmon_ref_port u_port0 (
-    .clk, .rst_n, .port(0), .tgt_rst_len(tgt_rst_len_field[0]),
+    .clk, .rst_n, .port(0), .tgt_rst_len(tgt_rst_len_field[0]), .aw_wait(aw_wait_field[0]),
     .s_ar(s_ar[0]), .s_arvalid(s_arvalid[0]), .s_arready(s_arready[0]),
     .s_aw(s_aw[0]), .s_awvalid(s_awvalid[0]), .s_awready(s_awready[0]),
     .s_w(s_w[0]), .s_wvalid(s_wvalid[0]), .s_wready(s_wready[0]),
@@ -163,7 +165,7 @@ module tmon_ref
   );
 
   tmon_ref_port u_port1 (
-    .clk, .rst_n, .port(1), .tgt_rst_len(tgt_rst_len_field[1]),
+    .clk, .rst_n, .port(1), .tgt_rst_len(tgt_rst_len_field[1]), .aw_wait(aw_wait_field[1]),
     .s_ar(s_ar[1]), .s_arvalid(s_arvalid[1]), .s_arready(s_arready[1]),
     .s_aw(s_aw[1]), .s_awvalid(s_awvalid[1]), .s_awready(s_awready[1]),
     .s_w(s_w[1]), .s_wvalid(s_wvalid[1]), .s_wready(s_wready[1]),
@@ -178,7 +180,7 @@ module tmon_ref
   );
 
   tmon_ref_port u_port2 (
-    .clk, .rst_n, .port(2), .tgt_rst_len(tgt_rst_len_field[2]),
+    .clk, .rst_n, .port(2), .tgt_rst_len(tgt_rst_len_field[2]), .aw_wait(aw_wait_field[2]),
     .s_ar(s_ar[2]), .s_arvalid(s_arvalid[2]), .s_arready(s_arready[2]),
     .s_aw(s_aw[2]), .s_awvalid(s_awvalid[2]), .s_awready(s_awready[2]),
     .s_w(s_w[2]), .s_wvalid(s_wvalid[2]), .s_wready(s_wready[2]),

@@ -5,6 +5,7 @@ module tmon_ref_port
   input  logic        rst_n,
   input  int          port,
   input  logic [15:0] tgt_rst_len,
+  input  logic [15:0] aw_wait,
 
   // router side
   input  ax_t  s_ar,
@@ -192,6 +193,10 @@ module tmon_ref_port
   b_t   m_b_held = '0;
   longint m_r_since = 0;
   longint m_b_since = 0;
+
+  // AW wait at the target
+  int   aw_wait_count = 0;        // counted cycles of the waiting AW
+  int   w_lead = 0;               // W bursts completed at the target less AWs it took, since connection
 
   // A response that passes with nothing ahead of it is at the router this many cycles after it crossed
   localparam int PASS_LATENCY = 2;
@@ -636,6 +641,23 @@ module tmon_ref_port
       s_aw_held = s_aw;
       s_w_stalled = s_wvalid && !s_wready;
       s_w_held = s_w;
+
+      // AW WAIT AT THE TARGET
+      // A target may wait for WVALID before AWREADY, so a charged cycle of the wait counts only with
+      // W data at the target or with the waiting AW's burst already taken. Other cycles keep the count.
+
+      if (link_up && m_awvalid && !m_awready) begin
+        if (!(s_bvalid && !s_bready) && (m_wvalid || w_lead > 0)) begin
+          aw_wait_count++;
+          if (aw_wait_count == (aw_wait == 0 ? 1 : int'(aw_wait)))
+            predict(KIND_TIMEOUT_AW, cycle, CH_AW, m_aw.id, 1, 1'b1,
+                    aw_path.size() != 0 ? aw_path[0].request.addr : m_aw.addr);
+        end
+      end else begin
+        aw_wait_count = 0;
+      end
+      if (!link_up) w_lead = 0;
+      else w_lead += int'(m_wvalid && m_wready && m_w.last) - int'(m_awvalid && m_awready);
 
       // TRANSFERS AT THE TARGET
       // A response is judged against the requests that the target accepted before its own cycle, so

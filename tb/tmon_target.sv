@@ -58,6 +58,7 @@ module tmon_target
   bit arready_hold = 0;
   bit awready_hold = 0;
   bit wready_hold = 0;
+  bit aw_waits_for_w = 0;         // awready low until a W beat is at the pins or taken ahead of its AW
   int read_latency_min = 4;
   int read_latency_max = 4;
   int write_latency_min = 4;
@@ -159,6 +160,11 @@ module tmon_target
     int count = 0;
     foreach (writes[i]) if (writes[i].has_aw && writes[i].beats > int'(writes[i].request.len)) count++;
     return count;
+  endfunction
+
+  function automatic bit w_ahead_of_aw();
+    foreach (writes[i]) if (!writes[i].has_aw) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit idle();
@@ -383,7 +389,8 @@ module tmon_target
       end
       throttled = write_throttle > 0 && b_waiting() >= write_throttle;
       awready <= !awready_hold && chance(awready_pct) && !throttled
-                 && !(aw_accept_limit >= 0 && aw_count >= aw_accept_limit);
+                 && !(aw_accept_limit >= 0 && aw_count >= aw_accept_limit)
+                 && !(aw_waits_for_w && !wvalid && !w_ahead_of_aw());
       wready <= !wready_hold && chance(wready_pct) && !throttled
                 && !(w_accept_limit >= 0 && w_count >= w_accept_limit);
     end

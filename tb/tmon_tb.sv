@@ -605,6 +605,7 @@ module tmon_tb;
     `TARGET(p, arready_hold = 0)
     `TARGET(p, awready_hold = 0)
     `TARGET(p, wready_hold = 0)
+    `TARGET(p, aw_waits_for_w = 0)
     `TARGET(p, read_latency_min = 4)
     `TARGET(p, read_latency_max = 4)
     `TARGET(p, write_latency_min = 4)
@@ -1254,6 +1255,7 @@ module tmon_tb;
     longint start;
     longint low;
     longint high;
+    longint w_base;
     tb_note($sformatf("case %s on port %0d", label, p));
     router_defaults(p);
     target_defaults(p);
@@ -1271,6 +1273,7 @@ module tmon_tb;
       KIND_TIMEOUT_AW: begin
         reg_write(port_reg(p, REG_ADDR_WAIT), {16'd100, 16'd1024});
         `TARGET(p, awready_hold = 1)
+        w_base = target_count(p, "w");
         u_ref.announce(p, kind, cycle, cycle + 100000, request.id, 1, 1'b1, request.addr);
         `ROUTER(p, push_write(request))
         wait_for(p, "aw_stall", 100, start);
@@ -1308,12 +1311,118 @@ module tmon_tb;
     u_ref.announce(p, kind, low, high, request.id, 1, kind == KIND_TIMEOUT_AR || kind == KIND_TIMEOUT_R ? 1'b0 : 1'b1,
                    request.addr);
     wait_severed(p, int'(high - cycle) + 20);
+    if (kind == KIND_TIMEOUT_AW) begin
+      if (!fault_severed[p])
+        tb_error($sformatf("%s: port %0d not timed out by cycle %0d, AW waiting at the target since %0d", label, p,
+                           cycle, start));
+      if (target_count(p, "w") != w_base + int'(request.len) + 1)
+        tb_error($sformatf("%s: setup: the target took %0d of the %0d W beats before the timeout", label,
+                           target_count(p, "w") - w_base, int'(request.len) + 1));
+    end
     check_record(p);
     recover(p, label);
     reg_write(port_reg(p, REG_ADDR_WAIT), 32'h04000400);
     reg_write(port_reg(p, REG_BUDGET_W), 32'h00100100);
     set_budgets(p, 4, 16, 1, 16, 1);
     prove_port(p, label);
+  endtask
+
+  // The target holds AWREADY and WREADY low with the burst's W data at its pins, so every waiting
+  // cycle counts. BUDGET_W is raised so that the W data phase cannot time out first.
+  task automatic aw_wait_w_offered_case(int p);
+    string  label;
+    ax_t    request;
+    longint start;
+    longint w_base;
+    int     offered;
+    label = "AW wait with the W data offered";
+    tb_note($sformatf("case %s on port %0d", label, p));
+    router_defaults(p);
+    target_defaults(p);
+    reg_write(port_reg(p, REG_ADDR_WAIT), {16'd100, 16'd1024});
+    reg_write(port_reg(p, REG_BUDGET_W), 32'h00FFFFFF);
+    `TARGET(p, awready_hold = 1)
+    `TARGET(p, wready_hold = 1)
+    w_base = target_count(p, "w");
+    request = make_ax(8'h4C, rnd_addr(), 8'h3);
+    u_ref.announce(p, KIND_TIMEOUT_AW, cycle, cycle + 100000, request.id, 1, 1'b1, request.addr);
+    `ROUTER(p, push_write(request))
+    wait_for(p, "aw_stall", 100, start);
+    u_ref.announce(p, KIND_TIMEOUT_AW, start + 100 - 2, start + 100 + 8 + 1, request.id, 1, 1'b1, request.addr);
+
+    offered = 0;
+    while (!fault_severed[p] && cycle < start + 100 + 30) begin
+      @(posedge clk);
+      if (m_awvalid[p] && !m_awready[p] && m_wvalid[p]) offered++;
+    end
+    if (!fault_severed[p])
+      tb_error($sformatf("%s: port %0d not timed out by cycle %0d, AW waiting at the target since %0d", label, p,
+                         cycle, start));
+    if (offered < 90)
+      tb_error($sformatf("%s: setup: W data at the target in only %0d cycles of the AW wait", label, offered));
+    if (target_count(p, "w") != w_base)
+      tb_error($sformatf("%s: setup: the target took %0d W beats", label, target_count(p, "w") - w_base));
+    check_record(p);
+    recover(p, label);
+    reg_write(port_reg(p, REG_ADDR_WAIT), 32'h04000400);
+    reg_write(port_reg(p, REG_BUDGET_W), 32'h00100100);
+    prove_port(p, label);
+  endtask
+
+  // The target holds AWREADY low until the burst's W data is at its pins, and the router sends that
+  // data 1,224 cycles after the AW reached the target. At the reset AW_WAIT of 1,024 the write must
+  // complete with the target's own response.
+  task automatic aw_waits_for_w_case(int p, int beats);
+    string       label;
+    ax_t         request;
+    longint      start;
+    longint      aw_base;
+    longint      w_base;
+    int          severs_before;
+    int          early;
+    logic [31:0] info;
+    label = $sformatf("target waits for W before AWREADY, %0d-beat write held back 1224 cycles", beats);
+    tb_note($sformatf("case %s on port %0d", label, p));
+    router_defaults(p);
+    target_defaults(p);
+    `TARGET(p, aw_waits_for_w = 1)
+    `ROUTER(p, w_pause = 1)
+    severs_before = u_ref.severs(p);
+    aw_base = target_count(p, "aw");
+    w_base = target_count(p, "w");
+    request = make_ax(8'h4D, rnd_addr(), 8'(beats - 1));
+    watch_port = p;
+    watch_id = request.id;
+    watch_b.delete();
+    `ROUTER(p, push_write(request))
+    wait_for(p, "aw_stall", 100, start);
+
+    // W held back by the router
+    early = 0;
+    while (cycle < start + 1224) begin
+      @(posedge clk);
+      if (m_wvalid[p] || m_awready[p]) early++;
+    end
+    if (early != 0)
+      tb_error($sformatf("%s: setup: WVALID or AWREADY high at the target in %0d cycles of the hold", label, early));
+    `ROUTER(p, w_pause = 0)
+    wait_idle(p, 1000, label);
+    watch_port = -1;
+
+    // no fault, and the target's response
+    if (u_ref.severs(p) != severs_before || fault_severed[p])
+      tb_error($sformatf("%s: port %0d severed, AW waiting at the target since cycle %0d", label, p, start));
+    reg_read(port_reg(p, REG_FAULT_INFO), info);
+    if (info != 0) tb_error($sformatf("%s: port %0d recorded a fault, FAULT_INFO %08h", label, p, info));
+    if (target_count(p, "aw") != aw_base + 1 || target_count(p, "w") != w_base + beats)
+      tb_error($sformatf("%s: the target took %0d AW and %0d W beats, expected 1 and %0d", label,
+                         target_count(p, "aw") - aw_base, target_count(p, "w") - w_base, beats));
+    if (watch_b.size() != 1 || watch_b[0].resp == RESP_SLVERR)
+      tb_error($sformatf("%s: the router got %0d B of ID %02h (%s), expected the target's response", label,
+                         watch_b.size(), request.id, watched_b()));
+    if (fault_severed[p]) recover(p, label);
+    router_defaults(p);
+    target_defaults(p);
   endtask
 
   // A write whose budget starts while a later burst is still being written: only the first is owed
@@ -1460,9 +1569,17 @@ module tmon_tb;
       for (int i = 0; i < 6; i++) begin
         int kind;
         kind = i == 5 ? KIND_TIMEOUT_B : KIND_TIMEOUT_AR + i;
-        timeout_case(p, kind, kind == KIND_TIMEOUT_AR ? "AR wait" : kind == KIND_TIMEOUT_AW ? "AW wait" :
-                     kind == KIND_TIMEOUT_W ? "W data phase" : kind == KIND_TIMEOUT_R ? "read data" : "write response");
+        timeout_case(p, kind, kind == KIND_TIMEOUT_AR ? "AR wait" : kind == KIND_TIMEOUT_AW ?
+                     "AW wait after the W burst was taken" : kind == KIND_TIMEOUT_W ? "W data phase" :
+                     kind == KIND_TIMEOUT_R ? "read data" : "write response");
       end
+    end
+
+    // AW waits against the W channel
+    for (int p = 0; p < 3; p++) begin
+      aw_wait_w_offered_case(p);
+      aw_waits_for_w_case(p, 1 + 3 * p);
+      aw_waits_for_w_case(p, 8 - 3 * p);
     end
     for (int p = 0; p < 3; p++) begin
       write_budget_case(p);
@@ -1968,6 +2085,77 @@ module tmon_tb;
     if (completed == 0) tb_error("no ring read completed ahead of the core reset in the sweep");
   endtask
 
+  // Targets that keep RVALID and BVALID high through a core reset of the given length, with traffic
+  // on every port. From the first edge after rst_n falls until the core leaves reset, on the second
+  // edge after rst_n rises, no port may take an R beat or a B.
+  task automatic core_reset_responses_case(int length);
+    string label;
+    int    taken[3];
+    int    first_taken[3];
+    int    unoffered[3];
+    label = $sformatf("target responses in a core reset of %0d cycles", length);
+    tb_note($sformatf("case %s", label));
+    for (int p = 0; p < 3; p++) begin
+      router_defaults(p);
+      target_defaults(p);
+      `TARGET(p, read_latency_min = 6)
+      `TARGET(p, read_latency_max = 14)
+      `TARGET(p, write_latency_min = 6)
+      `TARGET(p, write_latency_max = 14)
+      `TARGET(p, late_responses = 1)
+      traffic(p, 10, 10, 8'h12, 3, 5);
+    end
+    wait_cycles(30 + length);
+
+    // Fall away from the edge. Beats answering nothing are queued at once, so that every target has
+    // R and B valid from the first edge on.
+    #(period_ns * 0.3 * 1ns);
+    rst_n = 1'b0;
+    link_rst = 1'b1;
+    for (int p = 0; p < 3; p++) begin
+      `TARGET(p, r_manual.push_back('{8'h7E, rnd64(), RESP_OKAY, 1'b1}))
+      `TARGET(p, b_manual.push_back('{8'h7E, RESP_OKAY}))
+      taken[p] = 0;
+      unoffered[p] = 0;
+    end
+
+    // Cycles after edges 1 to length + 2, rst_n rising in the cycle after edge length
+    for (int edge_count = 1; edge_count <= length + 2; edge_count++) begin
+      @(posedge clk);
+      if (edge_count == 2) begin
+        for (int p = 0; p < 3; p++) begin
+          `ROUTER(p, clear())
+          router_defaults(p);
+        end
+      end
+      @(negedge clk);
+      for (int p = 0; p < 3; p++) begin
+        if (m_rready[p] !== 1'b0 || m_bready[p] !== 1'b0) begin
+          if (taken[p] == 0) first_taken[p] = edge_count;
+          taken[p]++;
+        end
+        if (!m_rvalid[p] || !m_bvalid[p]) unoffered[p]++;
+      end
+      if (edge_count == length) begin
+        rst_n = 1'b1;
+        link_rst = 1'b0;
+      end
+    end
+    for (int p = 0; p < 3; p++) begin
+      if (taken[p] != 0)
+        tb_error($sformatf("%s: port %0d rready or bready high in %0d of %0d cycles, first after edge %0d from the fall",
+                           label, p, taken[p], length + 2, first_taken[p]));
+      if (taken[p] == 0 && unoffered[p] != 0)
+        tb_error($sformatf("%s: setup: target %0d without R or B valid in %0d cycles", label, p, unoffered[p]));
+    end
+
+    // drained and discarded in the target reset, then stopped
+    wait_cycles(30);
+    for (int p = 0; p < 3; p++) `TARGET(p, late_responses = 0)
+    wait_connected();
+    wait_all_idle(2000, label);
+  endtask
+
   task automatic test_resets();
     longint      fall[3];
     longint      first_ar;
@@ -1975,6 +2163,7 @@ module tmon_tb;
     logic [31:0] a_value;
     logic [31:0] b_value;
     int          status;
+    int          reset_lengths[4] = '{5, 12, 21, 30};
     watchdog_cycles = 150000;
 
     // RESETS AT A CLOCK EDGE
@@ -2048,6 +2237,10 @@ module tmon_tb;
       `TARGET(p, late_responses = 0)
       prove_port(p, "after core reset");
     end
+
+    // TARGET RESPONSES IN CORE RESET
+    foreach (reset_lengths[i]) core_reset_responses_case(reset_lengths[i]);
+    for (int p = 0; p < 3; p++) prove_port(p, "after core resets with responses waiting");
 
     // TAP RESET ALONE
     tb_note("TAP reset during a status read and during BIST");
