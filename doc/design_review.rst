@@ -147,7 +147,7 @@ The protocol models (``doc/models.rst``) found three faults in the plan before t
 Repair of the response checks
 -----------------------------
 
-RTL simulation of the delivered design at 48 entries against the requirements, AMBA AXI4 and the interface document showed the faults below, and the flow's own IR check was found to run on the plan's load. The repair changes the plan, so the new plan was reviewed again from the requirements and the plan alone, by working its pipeline cycle by cycle. Five of that review's seven findings were rules that the plan did not state: the channel stops on a stability flag in a cycle without a transfer, the new head's issued flag takes an issue mark of the same cycle, the issued check is dropped only for the responder's beats, the allocation hold starts in the cycle after the capture, and a fault captured in the reconnection cycle restarts the target reset and consumes the pending RECONNECT. The RTL, read against each case, already does all five, and the specification now states them. The other two findings are DR-28 and DR-29, which lie outside this repair and are open.
+RTL simulation of the delivered design at 48 entries against the requirements, AMBA AXI4 and the interface document showed the faults below, and the flow's own IR check was found to run on the plan's load. The repair changes the plan, so the new plan was reviewed again from the requirements and the plan alone, by working its pipeline cycle by cycle. Five of that review's seven findings were rules that the plan did not state: the channel stops on a stability flag in a cycle without a transfer, the new head's issued flag takes an issue mark of the same cycle, the issued check is dropped only for the responder's beats, the allocation hold starts in the cycle after the capture, and a fault captured in the reconnection cycle restarts the target reset and consumes the pending RECONNECT. The RTL, read against each case, already does all five, and the specification now states them. The other two findings, DR-28 and DR-29, are mended in the RTL after the repair and laid out in run 39.
 
 .. list-table::
    :header-rows: 1
@@ -194,15 +194,15 @@ RTL simulation of the delivered design at 48 entries against the requirements, A
      - The solver also drew the timer's own power of every cell (137 mW), which the report did not show, so the check now reads no Liberty. It draws sign-off's measured power with its 80.5 mW in the SRAMs and judges the drop against the slow corner's 0.63 V: 2.08% on VSS at run 32's 129.1 mW, against 1.69% by the same model and 1.62% by sign-off at 0.70 V, and 2.09% at run 38's 130.2 mW.
      - ``make flow-ir``; runs 36 and 37 (record flow-21)
    * - DR-28
-     - A target that waits for WVALID before it raises AWREADY, which AXI4 allows, while the router delays the burst's W data by more than ``AW_WAIT`` counted cycles (1,024 at reset). The AW wait counts every such cycle, and the healthy target is cut off with ``TIMEOUT_AW``.
+     - A target that waits for WVALID before it raises AWREADY, which AXI4 allows, while the router delays the burst's W data by more than ``AW_WAIT`` counted cycles (1,024 at reset). The AW wait counted every such cycle, and the healthy target was cut off with ``TIMEOUT_AW``.
      - medium
-     - Not fixed, as it lies outside this repair. Software can set ``AW_WAIT`` above the router's longest W delay. The fix would stop the AW wait in cycles in which the AW's burst still owes W beats to the target and no W beat is valid at the target.
-     - open (review finding, not run)
+     - A cycle of the AW wait counts only while a W beat is valid at the target, or once the target has completed more W bursts than it has taken AWs, and the count holds in the other cycles. A beat of an earlier burst also counts, so a target that takes the next AW only after it has finished the earlier burst is charged while that burst's beats are offered.
+     - ``test=timeouts`` (target waits for W before AWREADY, every port, 1 to 8 beats held back 1,224 cycles; the AW timeout with the data offered and after the burst was taken). On the RTL before the fix the port is severed with ``TIMEOUT_AW`` 1,026 cycles after the AW
    * - DR-29
-     - ``m{p}_axi_rready`` and ``bready`` are high while ``rst_n`` is low, so a target that has not yet reset can hand over a response while the tables are in reset. The interface states this (taken and discarded), but the requirements ask that no port accept a transfer while the logic behind it is in reset.
+     - ``m{p}_axi_rready`` and ``bready`` were high while ``rst_n`` was low, so a target that had not yet reset could hand over a response while the tables were in reset. The interface stated this (taken and discarded), but the requirements ask that no port accept a transfer while the logic behind it is in reset.
      - low
-     - Not fixed, as it lies outside this repair. The fix would hold both readies low from the reset until the port connects, while ``tgt_rst_req`` holds the target in reset.
-     - open (review finding, not run)
+     - Two flops of each port that reset to zero gate both readies, which are therefore low from the first edge of the reset until the core leaves reset. During the target reset that follows, responses are taken and discarded as before.
+     - ``test=resets`` (core resets of 5, 12, 21 and 30 cycles under traffic, RVALID and BVALID held), and the reset check of every run. On the RTL before the fix both readies are high in every cycle of the reset
 
 Mutation survivors
 ------------------

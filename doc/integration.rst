@@ -208,7 +208,7 @@ Each reset acts on its own clock domain and is asserted asynchronously. ``rst_n`
      - asserted alone
    * - ``rst_n``
      - the transaction tables, fault records, configuration registers and memory BIST sequencer
-     - Every open transaction is lost. Each port holds its request readies low and takes and discards target responses, and ``tgt_rst_req`` is high from the first rising edge of ``clk`` and falls on the (``TGT_RST_LEN`` + 1)th rising edge of ``clk`` after the core leaves reset (the 65th at its reset value). Ring accesses are answered with ``CORE_RESET``, and a register write cut by the reset may or may not have taken effect. The chip's reset controller must reset the router's links to this block together with ``rst_n``, so that no W beat, response or open request survives on the router side. The safety controller must program the registers again afterwards.
+     - Every open transaction is lost. Each port holds its request readies low, holds ``m{p}_axi_rready`` and ``bready`` low until the core leaves reset and then takes and discards target responses until it connects, and ``tgt_rst_req`` is high from the first rising edge of ``clk`` and falls on the (``TGT_RST_LEN`` + 1)th rising edge of ``clk`` after the core leaves reset (the 65th at its reset value). Ring accesses are answered with ``CORE_RESET``, and a register write cut by the reset may or may not have taken effect. The chip's reset controller must reset the router's links to this block together with ``rst_n``, so that no W beat, response or open request survives on the router side. The safety controller must program the registers again afterwards.
    * - ``ring_rst_n``
      - the ring node and the ring side of its crossing to the core
      - The access being served is lost without a response. While the node is in reset ``ring_out_valid`` is low, so it forwards nothing and the ring is broken for every node, and words that arrive before the node leaves reset are lost. After the release the ring side waits until it has seen the core side's handshake idle for three ``ring_clk`` cycles before it starts an access. Traffic and monitoring on the AXI4 ports go on. The ring controller must time the lost access out and repeat it.

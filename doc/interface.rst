@@ -68,7 +68,7 @@ Normal operation
 Pass-through
 ~~~~~~~~~~~~
 
-Every channel passes through a register slice. A transfer accepted on one side appears on the other side two cycles later at the earliest, and the order of transfers on each channel is kept. The payload is passed unchanged. ``s{p}_axi_awready``, ``s{p}_axi_wready``, ``s{p}_axi_arready``, ``m{p}_axi_rready`` and ``m{p}_axi_bready`` come straight from flip-flops.
+Every channel passes through a register slice. A transfer accepted on one side appears on the other side two cycles later at the earliest, and the order of transfers on each channel is kept. The payload is passed unchanged. ``s{p}_axi_awready``, ``s{p}_axi_wready``, ``s{p}_axi_arready``, ``m{p}_axi_rready`` and ``m{p}_axi_bready`` are driven by flip-flops, with no path from an input.
 
 The block is a subordinate that needs the address before the data: a W beat is taken from the router only after the AW of its burst has been accepted. A W beat that arrives first waits with ``wvalid`` high, which AXI4 allows.
 
@@ -94,7 +94,7 @@ kind    name                failing case
 0x8     ``B_UNSTABLE``      the same as 0x5 on B
 0x9     ``B_UNEXPECTED``    a B response whose ID has no write whose AW and last W beat the target had both accepted before it
 0xA     ``TIMEOUT_AR``      the target holds ``arready`` low with ``arvalid`` high for ``AR_WAIT`` counted cycles
-0xB     ``TIMEOUT_AW``      the same on AW, against ``AW_WAIT``
+0xB     ``TIMEOUT_AW``      the target holds ``awready`` low with ``awvalid`` high for ``AW_WAIT`` counted cycles, of which only those with W data at the target count
 0xC     ``TIMEOUT_W``       the counted cycles with ``wvalid`` high and ``wready`` low in one burst exceed ``BASE_W + BEAT_W * (awlen + 1)``
 0xD     ``TIMEOUT_R``       the last R beat of a read does not arrive within its read budget
 0xE     ``TIMEOUT_B``       the B response of a write does not arrive within its write budget
@@ -106,6 +106,8 @@ Every R beat and B response is checked in the cycle after it crosses the target 
 Payload stability is checked over all payload bits of the channel, including bits that AXI4 lets a manager change between bursts. RRESP and BRESP values are not judged. The target may return R beats of different IDs interleaved, and same-ID beats in request order. A response is matched to the oldest open transaction with its ID.
 
 Only cycles charged to the target are counted. A cycle in which ``s{p}_axi_rvalid`` is high and ``s{p}_axi_rready`` is low (the router holds back read data) is not counted against the AR wait or the read budget. A cycle in which ``s{p}_axi_bvalid`` is high and ``s{p}_axi_bready`` is low is not counted against the AW wait, the W data phase or the write budget. Router backpressure therefore never leads to a timeout.
+
+A target may wait for WVALID before it raises AWREADY, so a cycle of the AW wait is counted only while ``m{p}_axi_wvalid`` is high, or once the target has taken the last W beat of the waiting AW's burst. The second case is tracked as a count of the W bursts that the target has completed less the AWs that it has taken, since the port last connected, up to the cycle before. In any other cycle of the wait, for example while the router holds back the burst's data, the count holds its value. A target that keeps ``awready`` low while it is offered W data, or after it has taken the burst's data, is timed out as before.
 
 Timeout budgets
 ~~~~~~~~~~~~~~~
@@ -143,7 +145,7 @@ Resets
 
 Each reset acts on its own domain. Every reset is asserted asynchronously and released in step with its own clock: from the first rising edge of the domain's clock after its reset pin falls, the domain's registers hold their reset values, so ``ring_out_valid`` is low and the AXI request readies are low from that edge on. In the TAP the reset acts at once, without an edge.
 
-* ``rst_n`` clears every table, the fault records, the configuration registers and memory BIST control in the core. While ``rst_n`` is low and for the target reset time after it, the port holds ``s{p}_axi_arready``, ``awready`` and ``wready`` low, and ``tgt_rst_req[p]`` high. ``tgt_rst_req[p]`` falls, and the request readies can rise, on the (``TGT_RST_LEN`` + 1)th rising edge of ``clk`` after the core leaves reset, the 65th at the reset value of ``TGT_RST_LEN``. ``fault_severed[p]`` is low from the first rising edge of ``clk`` after ``rst_n`` falls until the port is first severed. Target responses arriving in that time are taken and discarded (``m{p}_axi_rready`` and ``bready`` high). Then the port connects, and a request in the first cycle after that is accepted normally. A core reset alone loses every open transaction, so the router's links must be reset together with the core (see the integration notes).
+* ``rst_n`` clears every table, the fault records, the configuration registers and memory BIST control in the core. While ``rst_n`` is low and for the target reset time after it, the port holds ``s{p}_axi_arready``, ``awready`` and ``wready`` low, and ``tgt_rst_req[p]`` high. ``tgt_rst_req[p]`` falls, and the request readies can rise, on the (``TGT_RST_LEN`` + 1)th rising edge of ``clk`` after the core leaves reset, the 65th at the reset value of ``TGT_RST_LEN``. ``fault_severed[p]`` is low from the first rising edge of ``clk`` after ``rst_n`` falls until the port is first severed. ``m{p}_axi_rready`` and ``bready`` are low from that same edge until the core leaves reset, so no target response is taken while the core is in reset. During the target reset time, from the next edge on, they are high and target responses are taken and discarded. Then the port connects, and a request in the first cycle after that is accepted normally. A core reset alone loses every open transaction, so the router's links must be reset together with the core (see the integration notes).
 * ``ring_rst_n`` clears the ring node and its half of the crossing to the core. A request being served is lost without a response. The node leaves reset on the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises (its reset synchronizer). Forwarding starts again in the cycle after that edge, and a request whose header arrives in that cycle is served normally. Words that arrive earlier are lost.
 * ``trst_n`` puts the TAP into Test-Logic-Reset with IDCODE selected and clears ``MBIST_CTRL`` at once, without ``tck``. A running memory test is stopped, the tables are cleared and the ports accept requests again. The TAP leaves reset on the second rising edge of ``tck`` after ``trst_n`` rises, so TMS must be held high until then, as it is in Test-Logic-Reset anyway. TMS is followed from the next rising edge on.
 * The core leaves reset on the second rising edge of ``clk`` after ``rst_n`` rises. The target reset time counts from there.

@@ -99,7 +99,7 @@ Front end
 
 ``tmon_frontend`` checks payload stability on the five channels that enter the block: AW, W and AR from the router and R and B from the target. When a valid was high and its ready low in a cycle, it stores the payload (312 bits in all) and in the next cycle requires the valid to be high and the payload equal. These checks read the pins, since the stored copy and the compare sit in the pin band next to the slices.
 
-It also counts the AR and AW waits on the target (valid high at the target, ready low) against ``AR_WAIT`` and ``AW_WAIT``, and the W data phase of each burst (W valid at the target, ready low) against ``BASE_W + BEAT_W * (len + 1)``. The AR wait does not count while the router holds R, and the AW wait and W phase do not count while the router holds B, because a target may lower its readies when its response queue is full.
+It also counts the AR and AW waits on the target (valid high at the target, ready low) against ``AR_WAIT`` and ``AW_WAIT``, and the W data phase of each burst (W valid at the target, ready low) against ``BASE_W + BEAT_W * (len + 1)``. The AR wait does not count while the router holds R, and the AW wait and W phase do not count while the router holds B, because a target may lower its readies when its response queue is full. Because a target may also wait for WVALID before it raises AWREADY, the AW wait counts only while a W beat is valid at the target or once the target has completed more W bursts than it has taken AWs (``aw_lead_q`` below zero), and it holds its count in the other cycles.
 
 Fault control and sever
 -----------------------
@@ -116,7 +116,7 @@ A fault captured in the cycle of reconnection wins: the port stays severed, the 
 
 On a severed port only the router-side kinds (``AR_UNSTABLE``, ``AW_UNSTABLE``, ``W_UNSTABLE``, ``W_LAST``) and ``FORCED`` can be captured, which matters in the cycle of reconnection. The wheels keep timing the severed connection's transactions while the responder answers them, and an expiry checked in the cycle in which the responder's last beat moves arrives together with the empty tables. It belongs to the old connection, so it is not recorded.
 
-Out of core reset every port first holds its target in reset for the reset value of ``TGT_RST_LEN``, with its request readies low and target responses discarded. Only then does it connect.
+In core reset the target-side R and B readies are held low by two flops of each port that reset to zero, because the sever replicas that open them reset to one. Out of core reset every port first holds its target in reset for the reset value of ``TGT_RST_LEN``, with its request readies low and target responses discarded. Only then does it connect.
 
 Configuration ring and crossings
 --------------------------------

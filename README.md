@@ -86,5 +86,4 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
 - Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"), and run 30 has +5.2 ps in every mode by sign-off's timing. On run 37 the stage reached +5.1 ps by its own timing, and sign-off's timing gives +4.9 ps from a BID pin to its B stage 1 flop, under the aim but not negative.
-- Two findings of the review of the repaired plan lie outside the repair and are open: a target that waits for WVALID before it raises AWREADY is cut off by the AW wait when the router holds back the burst's data longer than `AW_WAIT` (DR-28), and the target-side R and B readies are high during a core reset (DR-29).
 - The LEF abstract obstructs every layer over the core, so the chip reaches each pin only from beyond the block's edge, and must place the block with its x origin on a multiple of 0.192 um. Off that grid every pin of one layer loses its access (`make handoff-access-test`).
