@@ -207,7 +207,7 @@ RTL simulation of the delivered design at 48 entries against the requirements, A
 Mutation survivors
 ------------------
 
-Of the sign-off check's default draw on the repaired RTL, five mutants survived the bench at first, one of the thirty drawn over all modules and four of the twenty in control logic. One of them (102) is now killed, so the bench catches 29 of 30 and 17 of 20, against bars of 26 and 14. Each is answered below by a bench run that kills it or by a proof that it changes no outcome, or it stays open with the reason. The proofs run with ``make mutant-proofs``, and ``make mutant-proofs-test`` shows each of them failing on a bad input.
+Of the sign-off check's default draw on the repaired RTL, five mutants survived the bench at first, one of the thirty drawn over all modules and four of the twenty in control logic. One of them (102) was then killed. The mend of DR-28 and DR-29 changed the RTL and with it the draw, in which mutant 113 is now a change in the ring node that ``test=limits`` catches. On the current RTL the bench catches 29 of 30 and 18 of 20, against bars of 26 and 14, and mutants 8, 90 and 108 survive. The collar mutation that was 113 is no longer drawn, and its proofs stay in ``make mutant-proofs``. Each is answered below by a bench run that kills it or by a proof that it changes no outcome, or it stays open with the reason. The proofs run with ``make mutant-proofs``, and ``make mutant-proofs-test`` shows each of them failing on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,7 @@ Of the sign-off check's default draw on the repaired RTL, five mutants survived 
      - ``arm_go`` inverted in ``clear_go``, so a slot is never cleared after it is read
      - Open, and found harmless by reading. An old bit counts only for an entry armed with that slot as its due slot, and every arm writes its own bit at least two slots ahead of the pointer, so only an entry still armed a full wheel turn after it expired expires again. That repeat is never recorded: the first expiry severs the port, a severed port records no timeout, also not in the cycle of reconnection (DR-25), and reconnection needs both tables empty. ``test=sever`` killed it before that rule.
      - none; reasoning only
-   * - 113
+   * - 113 of the draw before the mend
      - ``tmon_mbist_collar`` (``u_port2.u_rd_table.u_sram.u_collar``)
      - ``write_behind`` stuck at 0 in ``advance``
      - Proved harmless. The sequencer never sends a write behind with an address advance, and for every other step the changed collar matches the original.

@@ -1,8 +1,8 @@
 # MUTANT PROOFS
-# Mutant 113 of the sign-off draw sticks write_behind at 0 in the address
+# Mutant 113 of an earlier sign-off draw sticks write_behind at 0 in the address
 # advance of a BIST collar. The proofs show that the sequencer never sends a
 # write behind with an advance, and that for every other step the changed
-# collar matches the original. Mutant 8 of the same draw sticks ~|armed at
+# collar matches the original. Mutant 8 of the current draw sticks ~|armed at
 # 0 in the idle term of a write wheel. Under the write
 # table's rules the wheel owes nothing whenever it is idle (owed_idle), and
 # then the changed wheel matches the original (wheel_owed). The bad case

@@ -38,7 +38,7 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 | scan chains | 16 placement-ordered chains, lengths within 1% of each other | 16 chains of 1,288 and 1,289 flops (0.08%), every SE from `scan_en`, the flow's chain check of run 37; the shift simulation passes on every chain of run 37's final netlist (1,309 shift cycles, `make signoff` of run 38) | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) with the levels and clocks read from the hand-off description |
 | memory BIST | the routed netlist, in simulation, runs BIST on all twelve macros through the TAP to a pass | sign-off's gate-level simulation of the synthesized and the final netlist of run 37, `test=bist` among its 24 runs, passes from all four starts (sign-off, run 38) | sign-off's gate-level simulation of the final netlist, `test=bist` among its 24 runs: `BIST of all twelve memories: status 000001 after 3727 cycles`, `BENCH PASS`, from all four starts |
 | coverage | 90% of lines and branches | 99.92% of lines (1,310 of 1,311), 99.32% of branches (588 of 592) | 99.92% of lines (1,249 of 1,250), 99.28% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 8, 90, 108 and 113, listed in the design review | 29 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 8, 90 and 108, listed in the design review (sign-off's mutants check, which CI runs) | 29 of 30, 19 of 20 |
 | instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 121,018 cells after synthesis at 48 entries, 126,106 in run 37's final database; sign-off's size check passes | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (the specification, section Size, derives it unit by unit), 122,354 in the final database with the ECO's 34 gates |
 
 The left column of results is the RTL of this commit: the bench, coverage and mutants from sign-off's functional checks, which CI runs, the layout figures from run 37 (record flow-22), and the sign-off figures from run 38's sign-off run of run 37's final database (record flow-23). The right column is run 32's sign-off run of the reconnection ECO, the design before the repair, with the timing and port figures from its timing reports. Run 35, the clean-checkout build of that design, gave the same figures in its sign-off run.
@@ -59,7 +59,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 | `make flow-ir` | the static IR check of the floorplan at the load of `flow/ir.mk` (about 5 min) |
 | `make xcheck`, `make scan-shift` | the four-state reset simulation in Icarus; the scan shift simulation through all 16 chains of the routed netlist |
 | `make flow-check-test`, `make flow-scan-test`, `make xcheck-test`, `make scan-shift-test`, `make scan-shift-mode-test`, `make mutant-proofs-test`, `make handoff-lef-test`, `make handoff-timing-test` | each own check on a bad input, where it must fail |
-| `make mutant-proofs` | the SBY proofs that mutants 8 and 113 of the sign-off draw change no outcome, two each (about 5 min) |
+| `make mutant-proofs` | the SBY proofs that mutant 8 of the sign-off draw and a BIST collar mutation of an earlier draw change no outcome, two each (about 5 min) |
 | `make tap-test`, `make tap-test-bad` | the memory BIST procedure of the interface document (section TAP) through the TAP pins of the RTL, with stuck cells in single macros, against 56 expected TDO values (about 20 s); the bad case expects two wrong values |
 | `make reconnect-race`, `make reconnect-race-test` | a read and a write issued around the cycle in which a severed port reconnects; the bad case takes the request gate's hold in that cycle out of a copy of the RTL, where the read must be lost and the write's W beats must reach the target without their AW |
 | `make model` | the Murphi models, outside CI (about eleven minutes on two threads) |
@@ -79,7 +79,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 
 ## Known limits
 
-- Mutants 8, 90, 108 and 113 survive the sign-off draw on the repaired RTL, within the bars. Proofs (`make mutant-proofs`) show that 8 and 113 change no outcome, 8 under the write table's rules taken as assumptions, which are not proved on the port. Mutants 90 and 108 change nothing that the interface defines, by a reading of the RTL that no proof or run backs (design review, mutation survivors).
+- Mutants 8, 90 and 108 survive the sign-off draw, within the bars. Proofs (`make mutant-proofs`) show that 8 changes no outcome, under the write table's rules taken as assumptions, which are not proved on the port. Mutants 90 and 108 change nothing that the interface defines, by a reading of the RTL that no proof or run backs (design review, mutation survivors).
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
 - An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 33 min 19 s and 40,151 MB for 13 nets in run 30 (record flow-17), 31 min 58 s and 40,107 MB for the reconnection ECO's 89 nets in run 32 (record flow-18). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
 - The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB, and in run 34, on a machine without swap, at 40,676 MB and 40,179 MB. On the repaired RTL (run 37) the route stage peaked at 41,264 MB, 304 MB over 40,960 MB, and the router has no setting for its batch size.
