@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TMON_FLOW)/port_registers.tcl
 read_db $::env(ECO_EDIT_ODB)
 set block [ord::get_db_block]
 
@@ -45,7 +46,7 @@ if { [llength $names] > 0 } {
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set pin [string map {\\ {}} $pin]
       set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      set inst [find_db_inst [string range $pin 0 [expr {$cut - 1}]]]
       set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
       if { $iterm eq "NULL" } {
         error "ECO: DRT-1231 names $pin, which the database does not hold"
