@@ -47,6 +47,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 36   IR check without Liberty (flow-21)      floorplan        --         --         --         --        --     --          --           1.53%
 37   repaired RTL, first layout (flow-22)    GDS, timing      +10.6      0.00       +5.1       0         0      --          53.5%        2.08%
 38   repaired RTL, verdict (flow-23)         GDS, sign-off    +10.6      0.00       +4.9       --        0      --          53.5%        1.63%
+39   DR-28, DR-29 mended (flow-24)           ECO route        +23.0      0.00       -4.5       0         --     --          --           --
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -184,3 +185,7 @@ at 41,264 MB, over the 40,960 MB of a machine without swap.
 Run 38 took run 37's build folder to the end of ``make signoff`` (record flow-23) and gave SIGNOFF PASS. Make redid
 no layout stage, so its figures are sign-off's on run 37's final database: timing with extracted parasitics and 5%
 OCV, and IR on VSS at the workload's 130.2 mW.
+
+Run 39 lays out the RTL with DR-28 and DR-29 mended, as ``make signoff`` from a fresh clone (record flow-24). Its
+timing and hold columns are the ECO stage's on the extracted route stage, before its edits. The ECO route stopped on an
+error of its own handler, which is fixed, and the run has no final database and no sign-off run yet.

@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 37 (`runs/runs.rst`), the first layout of the repaired RTL, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same run's placed design.
 
-**Status: SIGNOFF PASS on the repaired RTL; the clean rebuild is open.** RTL simulation had shown seven faults of the design that runs 32 and 35 signed off, in its response checks, its fault record and its reconnection (design review DR-18 and DR-21 to DR-26), and the flow's own IR check ran on the plan's load (DR-27). The RTL is repaired and now also holds the reconnection ECO's change, so the repair was laid out as one new run of the whole design on the frozen outline (run 37, record flow-22), not as an ECO. Run 38 (record flow-23) took run 37's build folder to the end of `make signoff` at commit 5c358ba and gave SIGNOFF PASS, 29 checks passed in all four modes, with the `rtl` check, the rebuilt hand-off views and the newly recorded figures; every one of the project's own checks passed, and each bad case failed as it must. Make redid no layout stage in that run, so `make signoff` has not run from a clean checkout in one go on the repaired RTL, and run 37's route peaked 304 MB over the 40,960 MB of a machine without swap (`signoff/pending`, row `release`). The Makefile pins the thread counts that run 37 used stage by stage. The views in `handoff/` are run 38's. The reconnection ECO of the design before the repair (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
+**Status: not signed off. This commit's RTL mends DR-28 and DR-29, and its layout (run 39) has not reached sign-off.** Runs 37 and 38 signed off the repaired RTL before that mend (SIGNOFF PASS, 29 checks passed in all four modes, records flow-22 and flow-23). Two findings of the review of that RTL were then mended: the target-side R and B readies are low in core reset (DR-29), and the AW wait counts a cycle only while W data is at the target or after the target has taken the burst (DR-28). The bench holds a case of each, which fails on the RTL before the mend, and sign-off's functional checks pass (bench, coverage, mutants). Run 39 (record flow-24) is `make signoff` from a fresh clone with an empty build folder. It laid the design out through the detailed route with no marker left, and after extraction the ECO stage found setup at +23.0 ps and hold at -4.5 ps at the fast corner, which it mended with 35 swaps and six hold buffers. The ECO route then stopped on an error of its own handler, which is fixed. Its second attempt was still running at this commit, so run 39 has no final database, no hand-off views and no sign-off run. The open items are in `signoff/pending` (rows `mend_signoff` and `release`). The views in `handoff/` are still run 38's, of the RTL before the mend, so sign-off's `rebuilt` check cannot pass on them until a run of this RTL writes new ones. The reconnection ECO of the design before the repair (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
 
 ## RTL freeze
 
@@ -21,27 +21,27 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 ## Targets and results
 
-| target | required (specification) | repaired RTL (this commit, runs 37 and 38) | before the repair (run 32, signed off) |
+| target | required (specification) | this commit (run 39) | before the mend of DR-28 and DR-29 (runs 37 and 38, signed off) |
 |---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C; setup uncertainty 35 ps; 5% OCV | setup +10.6 ps in func, capture and bist modes with extracted parasitics (a ring crossing address flop to the configuration registers' clock gate; next +30.6 ps, B stage 1 to the write table's ID slots); +154.6 ps in shift mode (sign-off, run 38) | setup +33.7 ps in func, capture and bist modes with extracted parasitics (s2_axi_wvalid to a W credit flop); +171.0 ps in shift mode at 100 MHz (sign-off) |
-| hold | at FF as well; hold uncertainty 8 ps, and the 5 ps margin that the ECO stage aims at (specification) | +4.9 ps at FF in every mode (m2_axi_bid[5] to B stage 1), +5.1 ps by the ECO stage's own timing; +21.3 ps at SS (sign-off, run 38) | +5.2 ps at FF in every mode (an SRAM write-data input); +15.0 ps at SS (sign-off) |
-| ring clock, TCK, scan | ring clock 100 MHz and TCK 25 MHz, both asynchronous to core; scan shift at 100 MHz, capture and BIST at 850 MHz | every clock of every mode at its period in sign-off's clocks check (44 of 44 items); crossings check 12 of 12 (sign-off, run 38) | every clock of every mode at its period in sign-off's clocks check (44 of 44 items); crossings check 12 of 12 |
-| AXI4 port budgets | north input and output delay 470 ps | worst setup +43.6 ps at the inputs (m2_axi_wready) and +291.4 ps at the outputs at SS; worst hold +4.9 ps (m2_axi_bid[5]) and +42.5 ps at FF (func, capture and bist modes; sign-off, run 38, its timing tables) | worst setup +33.7 ps at the inputs and +233.2 ps at the outputs at SS; worst hold +7.7 ps and +43.1 ps at FF (func, capture and bist modes) |
-| safety outputs | fault and reset outputs 640 ps | worst setup +230.0 ps (fault_severed[0]), hold +55.6 ps (fault_irq) (sign-off, run 38) | worst setup +210.4 ps (fault_severed[2]), hold +58.6 ps (fault_irq) |
-| ring and TAP ports | ring ports 5 ns, TAP half a TCK period (20 ns) | ring_in and ring_out pins: setup +4,328.8 ps in, +4,818.5 ps out, hold +12.8 ps and +45.5 ps; TAP: setup +19,728.9 ps in, +19,808.7 ps out, hold +11.3 ps and +57.3 ps (sign-off, run 38) | ring: setup +563.4 ps in, +4,823.2 ps out, hold +12.3 ps and +44.0 ps; TAP: setup +19,729.8 ps in, +19,835.6 ps out, hold +8.0 ps and +47.8 ps |
-| hand-off SDC | self-contained, every budget a number | each mode's hand-off SDC gives sign-off's worst setup at SS within 0.00 ps and hold at FF within 0.02 ps of the project's, every port within 0.44 ps (`make handoff-check`, run 38) | each mode's hand-off SDC gives sign-off's worst setup at SS within 0.04 ps and hold at FF within 0.00 ps of the project's, every port within 0.5 ps (`make handoff-check`) |
-| sustained throughput | every port allocates and retires one read and one write per cycle, sustained | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, goal at least 100) |
-| sever after a violation | within eight cycles of the offending beat | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) | 3 to 4 cycles, but 47 behind beats that the router held (DR-26) |
-| utilization | 52%, outline fixed at RTL freeze | 53.5% on the frozen core, final database of run 37 (floorplan check) | 52.2% on the frozen 343.44 x 114.48 um core, final database (floorplan check); die 41,314 um2 (goal at most 41,314) |
-| SLVT share | at most 28% of cells | 676 of 126,106 cells (0.5%), final database of run 37 | 677 of 122,354 cells (0.6%), final database |
-| static IR drop | within 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | 1.42% VDD, 1.63% VSS at the workload's power (sign-off, run 38, 130.2 mW); in BIST mode 1.39% VDD and 1.60% VSS at 119.0 mW (`make signoff-bist-ir`, run 38); the flow's floorplan check at the measured load and 0.63 V gives 1.79% and 2.09% (record flow-23) | 1.41% VDD, 1.62% VSS at the workload's power (TT, 129.1 mW); in BIST mode with the BIST run as workload, 1.39% VDD and 1.59% VSS at 117.8 mW (the macros' power in both is sign-off's estimate from Liberty and the specification's 2 mW per macro, not from their activity) |
-| scan chains | 16 placement-ordered chains, lengths within 1% of each other | 16 chains of 1,288 and 1,289 flops (0.08%), every SE from `scan_en`, the flow's chain check of run 37; the shift simulation passes on every chain of run 37's final netlist (1,309 shift cycles, `make signoff` of run 38) | 16 chains of 1,249 and 1,250 flops (0.08%), two lockup latches, every SE from `scan_en`; the shift simulation passes on every chain of the routed netlist (1,270 shift cycles) with the levels and clocks read from the hand-off description |
-| memory BIST | the routed netlist, in simulation, runs BIST on all twelve macros through the TAP to a pass | sign-off's gate-level simulation of the synthesized and the final netlist of run 37, `test=bist` among its 24 runs, passes from all four starts (sign-off, run 38) | sign-off's gate-level simulation of the final netlist, `test=bist` among its 24 runs: `BIST of all twelve memories: status 000001 after 3727 cycles`, `BENCH PASS`, from all four starts |
-| coverage | 90% of lines and branches | 99.92% of lines (1,310 of 1,311), 99.32% of branches (588 of 592) | 99.92% of lines (1,249 of 1,250), 99.28% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 8, 90 and 108, listed in the design review (sign-off's mutants check, which CI runs) | 29 of 30, 19 of 20 |
-| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 121,018 cells after synthesis at 48 entries, 126,106 in run 37's final database; sign-off's size check passes | 118,480 cells after synthesis at 48 entries, 20,075 of them flops (the specification, section Size, derives it unit by unit), 122,354 in the final database with the ECO's 34 gates |
+| core clock | 850 MHz at SS, 0.63 V, 100 C; setup uncertainty 35 ps; 5% OCV | setup +23.0 ps at SS on the extracted route stage, by the ECO stage's own timing; no sign-off run yet (run 39 has no final database) | setup +10.6 ps in func, capture and bist modes with extracted parasitics (a ring crossing address flop to the configuration registers' clock gate; next +30.6 ps, B stage 1 to the write table's ID slots); +154.6 ps in shift mode (sign-off, run 38) |
+| hold | at FF as well; hold uncertainty 8 ps, and the 5 ps margin that the ECO stage aims at (specification) | -4.5 ps at FF on the extracted route stage, +5.1 ps after the ECO stage's edits with their 8 new nets unextracted (ECO stage's own timing); no sign-off run yet (run 39 has no final database) | +4.9 ps at FF in every mode (m2_axi_bid[5] to B stage 1), +5.1 ps by the ECO stage's own timing; +21.3 ps at SS (sign-off, run 38) |
+| ring clock, TCK, scan | ring clock 100 MHz and TCK 25 MHz, both asynchronous to core; scan shift at 100 MHz, capture and BIST at 850 MHz | no sign-off run yet (run 39 has no final database) | every clock of every mode at its period in sign-off's clocks check (44 of 44 items); crossings check 12 of 12 (sign-off, run 38) |
+| AXI4 port budgets | north input and output delay 470 ps | no sign-off run yet (run 39 has no final database) | worst setup +43.6 ps at the inputs (m2_axi_wready) and +291.4 ps at the outputs at SS; worst hold +4.9 ps (m2_axi_bid[5]) and +42.5 ps at FF (func, capture and bist modes; sign-off, run 38, its timing tables) |
+| safety outputs | fault and reset outputs 640 ps | no sign-off run yet (run 39 has no final database) | worst setup +230.0 ps (fault_severed[0]), hold +55.6 ps (fault_irq) (sign-off, run 38) |
+| ring and TAP ports | ring ports 5 ns, TAP half a TCK period (20 ns) | no sign-off run yet (run 39 has no final database) | ring_in and ring_out pins: setup +4,328.8 ps in, +4,818.5 ps out, hold +12.8 ps and +45.5 ps; TAP: setup +19,728.9 ps in, +19,808.7 ps out, hold +11.3 ps and +57.3 ps (sign-off, run 38) |
+| hand-off SDC | self-contained, every budget a number | no views written yet (run 39) | each mode's hand-off SDC gives sign-off's worst setup at SS within 0.00 ps and hold at FF within 0.02 ps of the project's, every port within 0.44 ps (`make handoff-check`, run 38) |
+| sustained throughput | every port allocates and retires one read and one write per cycle, sustained | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) |
+| sever after a violation | within eight cycles of the offending beat | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) |
+| utilization | 52%, outline fixed at RTL freeze | 50.5% after detailed placement (run 39); the final database's check has not run | 53.5% on the frozen core, final database of run 37 (floorplan check) |
+| SLVT share | at most 28% of cells | not measured (run 39 has no final database) | 676 of 126,106 cells (0.5%), final database of run 37 |
+| static IR drop | within 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | no sign-off run yet (run 39 has no final database) | 1.42% VDD, 1.63% VSS at the workload's power (sign-off, run 38, 130.2 mW); in BIST mode 1.39% VDD and 1.60% VSS at 119.0 mW (`make signoff-bist-ir`, run 38); the flow's floorplan check at the measured load and 0.63 V gives 1.79% and 2.09% (record flow-23) |
+| scan chains | 16 placement-ordered chains, lengths within 1% of each other | not traced (run 39 has no final database); the chain check of the CI placement runs in CI | 16 chains of 1,288 and 1,289 flops (0.08%), every SE from `scan_en`, the flow's chain check of run 37; the shift simulation passes on every chain of run 37's final netlist (1,309 shift cycles, `make signoff` of run 38) |
+| memory BIST | the routed netlist, in simulation, runs BIST on all twelve macros through the TAP to a pass | `test=bist` passes on the RTL (sign-off's bench check); the gate-level runs have not run | sign-off's gate-level simulation of the synthesized and the final netlist of run 37, `test=bist` among its 24 runs, passes from all four starts (sign-off, run 38) |
+| coverage | 90% of lines and branches | 99.92% of lines (1,316 of 1,317), 99.33% of branches (590 of 594) | 99.92% of lines (1,310 of 1,311), 99.32% of branches (588 of 592) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 8, 90 and 108, listed in the design review (sign-off's mutants check, which CI runs) | 29 of 30, 17 of 20; survivors 8, 90, 108 and a BIST collar mutation then drawn as 113 |
+| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 120,855 cells after synthesis at 48 entries (run 39) | 121,018 cells after synthesis at 48 entries, 126,106 in run 37's final database; sign-off's size check passes |
 
-The left column of results is the RTL of this commit: the bench, coverage and mutants from sign-off's functional checks, which CI runs, the layout figures from run 37 (record flow-22), and the sign-off figures from run 38's sign-off run of run 37's final database (record flow-23). The right column is run 32's sign-off run of the reconnection ECO, the design before the repair, with the timing and port figures from its timing reports. Run 35, the clean-checkout build of that design, gave the same figures in its sign-off run.
+The left column of results is the RTL of this commit: the bench, coverage and mutants from sign-off's functional checks (commit 9846fb3), which CI runs, and the layout figures by the flow's own timing from run 39 (record flow-24), which has no sign-off run. The right column is the repaired RTL before the mend: the layout figures from run 37 (record flow-22) and the sign-off figures from run 38's sign-off run of run 37's final database (record flow-23), with the port figures from its timing reports.
 
 ## Using it
 
