@@ -52,7 +52,8 @@ global route         18 min 33s  0 overflow; repair from -36.0 ps (257 endpoints
 detailed route       1 h 30 min  34,579, 3,306, 2,091, 56, 2, 2 and 0 markers; router peak 41,155 MB in pass 0
 ECO edits            10 min      from setup +23.0 ps and hold -4.5 ps after extraction: 35 threshold-voltage
                                  swaps and 6 hold buffers on two scan inputs, 8 nets to route
-ECO route            --          attempt 1: 500 and 210 markers, then DRT-1231 in pass 2 (below)
+ECO route            42 + 45 min attempt 1: 500 and 210 markers, then DRT-1231 in pass 2; attempt 2: 715, then 204
+                                 markers in every pass, FLW-0960 (below)
 ===================  ==========  ================================================================================
 
 The route stage took 1 h 30 min against run 37's 1 h 17 min, with 3,306 markers after pass 1 against 1,684, and
@@ -73,7 +74,7 @@ looked the flop up without the escapes that the database keeps on a bus index. I
 clock-tree stage and the ECO edits do (commit b240cfa). A lookup on run 39's edited database finds the flop and its
 net (``net15269``, a scan enable branch with wires). ``make -k flow handoff`` then went on in the same clone, and Make
 redid only the ECO route. Its first attempt repeated the 500 and 210 markers and the stop, the handler took the wires
-off ``net15269``, and the second attempt started at 19:47.
+off ``net15269``, and the second attempt started at 19:47 and ended at 20:32.
 
 Sign-off
 --------
@@ -95,12 +96,23 @@ What did run, in the working checkout on commits 9846fb3 and b769793:
 What was not run
 ----------------
 
-The second attempt of the ECO route was still running when this record was committed, with 715 markers after its
-pass 0 and a peak of 40,665 MB, and the end of the session stops it. Nothing after it has run: the finishing stage,
-the final database's checks, the chain trace, the pictures, the hand-off views, the sign-off run in its four modes,
-and the project's checks of the routed netlist (scan shift, the hand-off read-backs, IR in BIST mode). The build
-folder is not committed, so the next run starts from synthesis unless the machine keeps it.
+The second attempt of the ECO route peaked at 40,665 MB and left 715 markers after pass 0 and 204 after pass 2 and
+every later pass, so the stage stopped::
 
-The ECO route alone took 42 min in its first attempt and about as long again in its second, so ``make signoff`` from a
-clean checkout now needs about 7 h on this machine, longer than a session. Whether the layout repeats under the pinned
-threads (the open release item) cannot be judged from this run, because the RTL changed.
+    [ERROR FLW-0960] ECO route left 204 markers (.../reports/asap7/tmon/eco/5_5_eco_drc.rpt).
+
+Of the 204, 202 are metal spacing (99 on M1, 101 on M2 and 4 on M3 over all 204), one Lef58SpacingEndOfLine and one
+Lef58EolKeepOut. Nearly all are between a clock net and VSS or VDD: the register tree (``clknet_1_1_1_clk_regs`` 14
+times), the collars' BIST clocks, ``tck`` and the gated clocks of the error responders and fault records. They lie
+across the die, not at the six buffers, on wires that the route stage had left with no marker. The route stage ran
+``detailed_route`` with ``-droute_end_iter 64`` on the global route's database, while the ECO route runs with the
+router's defaults on the database read back from disk after the fill cells. Which difference puts the clock wires in
+conflict with the rails was not found in this session, and only the final report was read, not the first attempt's.
+Runs 30 and 32 routed their ECO nets the same way to no marker.
+
+Nothing after the ECO route has run: the finishing stage, the final database's checks, the chain trace, the pictures,
+the hand-off views, the sign-off run in its four modes, and the project's checks of the routed netlist (scan shift,
+the hand-off read-backs, IR in BIST mode). The flow's IR check of the floorplan ran in the restart and gave 1.79% VDD
+and 2.09% VSS at 130.2 mW. The ECO route took 42 min in its first attempt and 45 min in its second.
+
+Whether the layout repeats under the pinned threads (the open release item) cannot be judged from this run, because the RTL changed.

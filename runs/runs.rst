@@ -187,5 +187,6 @@ no layout stage, so its figures are sign-off's on run 37's final database: timin
 OCV, and IR on VSS at the workload's 130.2 mW.
 
 Run 39 lays out the RTL with DR-28 and DR-29 mended, as ``make signoff`` from a fresh clone (record flow-24). Its
-timing and hold columns are the ECO stage's on the extracted route stage, before its edits. The ECO route stopped on an
-error of its own handler, which is fixed, and the run has no final database and no sign-off run yet.
+timing and hold columns are the ECO stage's on the extracted route stage, before its edits. The ECO route stopped on
+an error of its own handler, which is fixed, and its second attempt left 204 markers, so the run has no final database
+and no sign-off run.

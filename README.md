@@ -6,7 +6,7 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 The picture is the routed design of run 37 (`runs/runs.rst`), the first layout of the repaired RTL, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same run's placed design.
 
-**Status: not signed off. This commit's RTL mends DR-28 and DR-29, and its layout (run 39) has not reached sign-off.** Runs 37 and 38 signed off the repaired RTL before that mend (SIGNOFF PASS, 29 checks passed in all four modes, records flow-22 and flow-23). Two findings of the review of that RTL were then mended: the target-side R and B readies are low in core reset (DR-29), and the AW wait counts a cycle only while W data is at the target or after the target has taken the burst (DR-28). The bench holds a case of each, which fails on the RTL before the mend, and sign-off's functional checks pass (bench, coverage, mutants). Run 39 (record flow-24) is `make signoff` from a fresh clone with an empty build folder. It laid the design out through the detailed route with no marker left, and after extraction the ECO stage found setup at +23.0 ps and hold at -4.5 ps at the fast corner, which it mended with 35 swaps and six hold buffers. The ECO route then stopped on an error of its own handler, which is fixed. Its second attempt was still running at this commit, so run 39 has no final database, no hand-off views and no sign-off run. The open items are in `signoff/pending` (rows `mend_signoff` and `release`). The views in `handoff/` are still run 38's, of the RTL before the mend, so sign-off's `rebuilt` check cannot pass on them until a run of this RTL writes new ones. The reconnection ECO of the design before the repair (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
+**Status: not signed off. This commit's RTL mends DR-28 and DR-29, and its layout (run 39) has not reached sign-off.** Runs 37 and 38 signed off the repaired RTL before that mend (SIGNOFF PASS, 29 checks passed in all four modes, records flow-22 and flow-23). Two findings of the review of that RTL were then mended: the target-side R and B readies are low in core reset (DR-29), and the AW wait counts a cycle only while W data is at the target or after the target has taken the burst (DR-28). The bench holds a case of each, which fails on the RTL before the mend, and sign-off's functional checks pass (bench, coverage, mutants). Run 39 (record flow-24) is `make signoff` from a fresh clone with an empty build folder. It laid the design out through the detailed route with no marker left, and after extraction the ECO stage found setup at +23.0 ps and hold at -4.5 ps at the fast corner, which it mended with 35 swaps and six hold buffers. The ECO route then stopped on an error of its own handler, which is fixed, and its second attempt ended with 204 markers that its later passes did not remove, 202 of them metal spacing on M1 and M2 between clock nets and the supply rails across the die, away from the six buffers. So run 39 has no final database, no hand-off views and no sign-off run, and the cause of the markers is open. The open items are in `signoff/pending` (rows `mend_signoff` and `release`). The views in `handoff/` are still run 38's, of the RTL before the mend, so sign-off's `rebuilt` check cannot pass on them until a run of this RTL writes new ones. The reconnection ECO of the design before the repair (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
 
 ## RTL freeze
 
