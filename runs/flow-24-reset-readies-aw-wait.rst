@@ -39,22 +39,22 @@ failed it was brought to commit b240cfa, the fix below.
 
 Setup is at the slow corner and hold at the fast one, by the flow's own timing, as in record flow-22.
 
-===================  ==========  ================================================================================
-stage                time        figures
-===================  ==========  ================================================================================
-synthesis            6 min 6 s   120,855 cells, 18,284 um2 with the macros (run 37: 121,018 and 18,310)
+===================  ============  ================================================================================
+stage                time          figures
+===================  ============  ================================================================================
+synthesis            6 min 6 s     120,855 cells, 18,284 um2 with the macros (run 37: 121,018 and 18,310)
 floorplan            1 min 45 s
-global placement     10 min 37s  timing-driven, 2,383 MB
-repair, fanout       2 min 54 s  314 buffers on 130 nets over the fanout bound
-detailed placement   2 min 3 s   setup +3.3 ps, 50.5% utilization
-clock tree           7 min 9 s   after repair +11.4 ps setup, +8.9 ps hold
-global route         18 min 33s  0 overflow; repair from -36.0 ps (257 endpoints) to +10.3 ps, 157 hold buffers
-detailed route       1 h 30 min  34,579, 3,306, 2,091, 56, 2, 2 and 0 markers; router peak 41,155 MB in pass 0
-ECO edits            10 min      from setup +23.0 ps and hold -4.5 ps after extraction: 35 threshold-voltage
-                                 swaps and 6 hold buffers on two scan inputs, 8 nets to route
-ECO route            42 + 45 min attempt 1: 500 and 210 markers, then DRT-1231 in pass 2; attempt 2: 715, then 204
-                                 markers in every pass, FLW-0960 (below)
-===================  ==========  ================================================================================
+global placement     10 min 37s    timing-driven, 2,383 MB
+repair, fanout       2 min 54 s    314 buffers on 130 nets over the fanout bound
+detailed placement   2 min 3 s     setup +3.3 ps, 50.5% utilization
+clock tree           7 min 9 s     after repair +11.4 ps setup, +8.9 ps hold
+global route         18 min 33s    0 overflow; repair from -36.0 ps (257 endpoints) to +10.3 ps, 157 hold buffers
+detailed route       1 h 30 min    34,579, 3,306, 2,091, 56, 2, 2 and 0 markers; router peak 41,155 MB in pass 0
+ECO edits            10 min        from setup +23.0 ps and hold -4.5 ps after extraction: 35 threshold-voltage
+                                   swaps and 6 hold buffers on two scan inputs, 8 nets to route
+ECO route            42 + 45 min   attempt 1: 500 and 210 markers, then DRT-1231 in pass 2; attempt 2: 715, then 204
+                                   markers in every pass, FLW-0960 (below)
+===================  ============  ================================================================================
 
 The route stage took 1 h 30 min against run 37's 1 h 17 min, with 3,306 markers after pass 1 against 1,684, and
 peaked at 41,155 MB in pass 0, 195 MB over 40,960 MB. The watch script that pauses compilers below 6 GB of free memory
@@ -108,7 +108,8 @@ across the die, not at the six buffers, on wires that the route stage had left w
 ``detailed_route`` with ``-droute_end_iter 64`` on the global route's database, while the ECO route runs with the
 router's defaults on the database read back from disk after the fill cells. Which difference puts the clock wires in
 conflict with the rails was not found in this session, and only the final report was read, not the first attempt's.
-Runs 30 and 32 routed their ECO nets the same way to no marker.
+Runs 30 and 32 routed their ECO nets the same way to no marker. Record flow-25 gives the cause, the clock tree's
+spacing rule, and run 40, which took this build folder on from the ECO route.
 
 Nothing after the ECO route has run: the finishing stage, the final database's checks, the chain trace, the pictures,
 the hand-off views, the sign-off run in its four modes, and the project's checks of the routed netlist (scan shift,

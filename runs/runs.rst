@@ -48,6 +48,7 @@ no.  run                                     stage reached    WNS (ps)   TNS (ns
 37   repaired RTL, first layout (flow-22)    GDS, timing      +10.6      0.00       +5.1       0         0      --          53.5%        2.08%
 38   repaired RTL, verdict (flow-23)         GDS, sign-off    +10.6      0.00       +4.9       --        0      --          53.5%        1.63%
 39   DR-28, DR-29 mended (flow-24)           ECO route        +23.0      0.00       -4.5       0         --     --          --           --
+40   run 39 from the ECO route (flow-25)     GDS, sign-off    +23.0      0.00       +4.9       --        0      --          53.2%        1.62%
 ===  ======================================  ===============  =========  =========  =========  ========  =====  ==========  ===========  =========
 
 Run 4 failed its supply check (4,030 open supply pins on the port buffers), and run 5 passed every CI check. Run 6
@@ -190,3 +191,8 @@ Run 39 lays out the RTL with DR-28 and DR-29 mended, as ``make signoff`` from a 
 timing and hold columns are the ECO stage's on the extracted route stage, before its edits. The ECO route stopped on
 an error of its own handler, which is fixed, and its second attempt left 204 markers, so the run has no final database
 and no sign-off run.
+
+Run 40 took run 39's build folder on from the ECO route, once that route took the clock tree's spacing rule off the
+wires that it keeps (record flow-25). Make redid the ECO route and every stage after it. Its timing and hold columns
+are sign-off's on the final database, with extracted parasitics and 5% OCV, and IR is sign-off's VSS figure at the
+workload's 130.2 mW.
