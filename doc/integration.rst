@@ -6,7 +6,7 @@ Hickory-TMON is placed once per NoC quadrant, between the quadrant router and it
 Hand-off
 --------
 
-``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed. The views of release 1.0 came from run 30, ``make signoff`` from a clean checkout of commit 5550d8e. The committed views come from run 38, whose sign-off run compared them (record flow-23). It is the sign-off run of run 37's layout of the RTL with the repaired response checks (record flow-22), before the mend of the target-side readies in core reset and of the AW wait (design review, DR-28 and DR-29). The current RTL's layout (run 39) has not yet written its views.
+``make handoff`` writes the views into ``build/handoff`` from the final database of the flow's ECO stage. The LEF abstract and the two timing models are also committed in the repository's ``handoff`` folder, and sign-off's rebuilt check holds them to the copies that ``make handoff`` builds. GDS, netlist and SPEF are not committed. The views of release 1.0 came from run 30, ``make signoff`` from a clean checkout of commit 5550d8e. The committed views come from run 40, whose sign-off run compared them (record flow-25). It is the layout of the current RTL, with the target-side readies low in core reset and the AW wait counted only while the target can take the W data (design review, DR-28 and DR-29).
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +255,15 @@ The block runs on one supply pair, ``VDD`` and ``VSS``. The figures below are si
      - per VDD bump
      - per VSS bump
    * - the bench's workload (``test=workload``), func mode
-     - run 38, sign-off
+     - run 40, sign-off
      - 130.2 mW
      - 80.5 mW
      - 1.42%
-     - 1.63%
+     - 1.62%
      - 16.9 mA
      - 18.6 mA
    * - memory BIST (``test=bist``), bist mode
-     - run 38, ``make signoff-bist-ir``
+     - run 40, ``make signoff-bist-ir``
      - 119.0 mW
      - 80.5 mW
      - 1.39%
@@ -333,7 +333,7 @@ The interface document, section TAP, gives the instructions, the status register
 Known limits
 ------------
 
-* **Views of release 1.0.** Release 1.0 loses a read or write that leaves a port's input slice in the cycle in which the severed port reconnects, and its response checks have the faults that the design review lists as DR-18 and DR-21 to DR-26. A chip that took the views of release 1.0 must take later ones. Run 38's views passed sign-off but keep DR-28 and DR-29, and the current RTL, which mends them, has no views or sign-off run yet. Neither is a release.
+* **Views of release 1.0.** Release 1.0 loses a read or write that leaves a port's input slice in the cycle in which the severed port reconnects, and its response checks have the faults that the design review lists as DR-18 and DR-21 to DR-26. A chip that took the views of release 1.0 must take later ones. Run 38's views passed sign-off but keep DR-28 and DR-29. The current views (run 40) mend them and passed sign-off, but no release has been made of them.
 * **Pin access off the placement grid.** The abstract covers each pin with the obstruction of its own layer (``write_abstract_lef -bloat_occupied_layers``), so a router can reach a pin only from beyond the block's edge, and only where a track of the chip lines up with it. Off the 0.192 um grid every pin of the layer whose tracks miss is lost. ``make handoff-access`` places the committed abstract in a small top level and runs OpenROAD's pin access on every signal pin: at x = 76.032 um all 2,052 pins have access points, and at x = 75.600 um, on the M5 tracks and 0.016 um off the M7 tracks, none of the 1,026 M7 pins has one (``make handoff-access-test``, which expects that failure).
 * **Timing models.** The models are written in func mode. The chip times the test modes with the netlist, the SPEF and the hand-off SDC of each mode. The SRAM macros' delays inside both models come from their single typical view, with the derate given under Timing budgets at the boundary.
 * **Scan in RTL.** The RTL ties ``scan_out`` low, and the chains exist only in the netlist. A chip simulation of scan must use the netlist and take the chains from ``tmon_scan_chains.txt``.

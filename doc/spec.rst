@@ -255,6 +255,8 @@ The resizer times a database read from disk with no wires (EST-0027) rather than
 
 On run 24 the ECO stage split one net behind six buffers, and the router, with every other wire kept, stopped in its third pass with DRT-1231 on a pin that no edit had touched. The stage now removes the wires of such a net too and routes again, up to three times. The split itself is no longer needed, since the placement's repair holds every net to 64 loads (Repair margins and routing), and run 28's ECO stage rerouted its 13 nets to zero markers in four passes without a retry.
 
+The clock tree's upper nets carry its non-default rule, which keeps the layers' widths and doubles their spacing. The route stage meets it, but the ECO route, reading those nets back with their wires, judged them again by the rule at buffer pins beside the rails, where neither pin nor rail can move, and run 39 ended with 204 markers that no pass removed. The ECO route therefore takes the rule off every net that keeps its wires, so they are judged by the layers' own spacing, as sign-off's DRC judges them. Any marker left at the end sends its signal nets back to the router without wires, as DRT-1231 does, within the same three retries. Run 40 then routed its eight nets to zero markers in five passes.
+
 Floorplan
 ---------
 

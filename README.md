@@ -4,9 +4,9 @@ Hickory-TMON is an AXI4 transaction protocol and timeout monitor for three targe
 
 ![Routed layout](runs/tmon_routed.png)
 
-The picture is the routed design of run 37 (`runs/runs.rst`), the first layout of the repaired RTL, on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same run's placed design.
+The picture is the routed design of runs 39 and 40 (`runs/runs.rst`) on the frozen outline: three port columns, port 0 west, each port's four SRAMs in two facing pairs at the south edge, the AXI4 pins along the north edge; `runs/tmon_placed.png` is the same layout's placed design.
 
-**Status: not signed off. This commit's RTL mends DR-28 and DR-29, and its layout (run 39) has not reached sign-off.** Runs 37 and 38 signed off the repaired RTL before that mend (SIGNOFF PASS, 29 checks passed in all four modes, records flow-22 and flow-23). Two findings of the review of that RTL were then mended: the target-side R and B readies are low in core reset (DR-29), and the AW wait counts a cycle only while W data is at the target or after the target has taken the burst (DR-28). The bench holds a case of each, which fails on the RTL before the mend, and sign-off's functional checks pass (bench, coverage, mutants). Run 39 (record flow-24) is `make signoff` from a fresh clone with an empty build folder. It laid the design out through the detailed route with no marker left, and after extraction the ECO stage found setup at +23.0 ps and hold at -4.5 ps at the fast corner, which it mended with 35 swaps and six hold buffers. The ECO route then stopped on an error of its own handler, which is fixed, and its second attempt ended with 204 markers that its later passes did not remove, 202 of them metal spacing on M1 and M2 between clock nets and the supply rails across the die, away from the six buffers. So run 39 has no final database, no hand-off views and no sign-off run, and the cause of the markers is open. The open items are in `signoff/pending` (rows `mend_signoff` and `release`). The views in `handoff/` are still run 38's, of the RTL before the mend, so sign-off's `rebuilt` check cannot pass on them until a run of this RTL writes new ones. The reconnection ECO of the design before the repair (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
+**Status: signed off, not released. Run 40 gave SIGNOFF PASS in all four modes on the RTL with DR-28 and DR-29 mended (28 checks passed, with the lock check run in the working checkout), and the project's own checks pass.** Run 39 (record flow-24) is `make signoff` from a fresh clone of the RTL with DR-28 and DR-29 mended, with an empty build folder. It laid the design out through the detailed route with no marker left, and the ECO stage mended hold at the fast corner (-4.5 ps after extraction) with 35 threshold-voltage swaps and six hold buffers, but its route stopped with 204 markers that the router could not remove. They were the clock tree's double-spacing rule, judged again on the tree's kept wires at buffer pins beside the rails. The ECO route now takes that rule off the nets whose wires it keeps, and run 40 (record flow-25) took run 39's build folder on from the ECO route, which then ended with no marker, through the hand-off views and the sign-off run. The release steps that remain, one clean `make signoff` in one go and `signoff run --release`, are in `signoff/pending`. The reconnection ECO of the design before the repair of the response checks (records flow-18 and flow-20) runs at commit 401df78, where `eco/` and `signoff/tmon_reconnect.toml`, which stay in the tree outside the build and CI, run.
 
 ## RTL freeze
 
@@ -21,27 +21,27 @@ The first full pass (run 14) was routed on the earlier 358.02 x 119.34 um core a
 
 ## Targets and results
 
-| target | required (specification) | this commit (run 39) | before the mend of DR-28 and DR-29 (runs 37 and 38, signed off) |
-|---|---|---|---|
-| core clock | 850 MHz at SS, 0.63 V, 100 C; setup uncertainty 35 ps; 5% OCV | setup +23.0 ps at SS on the extracted route stage, by the ECO stage's own timing; no sign-off run yet (run 39 has no final database) | setup +10.6 ps in func, capture and bist modes with extracted parasitics (a ring crossing address flop to the configuration registers' clock gate; next +30.6 ps, B stage 1 to the write table's ID slots); +154.6 ps in shift mode (sign-off, run 38) |
-| hold | at FF as well; hold uncertainty 8 ps, and the 5 ps margin that the ECO stage aims at (specification) | -4.5 ps at FF on the extracted route stage, +5.1 ps after the ECO stage's edits with their 8 new nets unextracted (ECO stage's own timing); no sign-off run yet (run 39 has no final database) | +4.9 ps at FF in every mode (m2_axi_bid[5] to B stage 1), +5.1 ps by the ECO stage's own timing; +21.3 ps at SS (sign-off, run 38) |
-| ring clock, TCK, scan | ring clock 100 MHz and TCK 25 MHz, both asynchronous to core; scan shift at 100 MHz, capture and BIST at 850 MHz | no sign-off run yet (run 39 has no final database) | every clock of every mode at its period in sign-off's clocks check (44 of 44 items); crossings check 12 of 12 (sign-off, run 38) |
-| AXI4 port budgets | north input and output delay 470 ps | no sign-off run yet (run 39 has no final database) | worst setup +43.6 ps at the inputs (m2_axi_wready) and +291.4 ps at the outputs at SS; worst hold +4.9 ps (m2_axi_bid[5]) and +42.5 ps at FF (func, capture and bist modes; sign-off, run 38, its timing tables) |
-| safety outputs | fault and reset outputs 640 ps | no sign-off run yet (run 39 has no final database) | worst setup +230.0 ps (fault_severed[0]), hold +55.6 ps (fault_irq) (sign-off, run 38) |
-| ring and TAP ports | ring ports 5 ns, TAP half a TCK period (20 ns) | no sign-off run yet (run 39 has no final database) | ring_in and ring_out pins: setup +4,328.8 ps in, +4,818.5 ps out, hold +12.8 ps and +45.5 ps; TAP: setup +19,728.9 ps in, +19,808.7 ps out, hold +11.3 ps and +57.3 ps (sign-off, run 38) |
-| hand-off SDC | self-contained, every budget a number | no views written yet (run 39) | each mode's hand-off SDC gives sign-off's worst setup at SS within 0.00 ps and hold at FF within 0.02 ps of the project's, every port within 0.44 ps (`make handoff-check`, run 38) |
-| sustained throughput | every port allocates and retires one read and one write per cycle, sustained | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) |
-| sever after a violation | within eight cycles of the offending beat | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) |
-| utilization | 52%, outline fixed at RTL freeze | 50.5% after detailed placement (run 39); the final database's check has not run | 53.5% on the frozen core, final database of run 37 (floorplan check) |
-| SLVT share | at most 28% of cells | not measured (run 39 has no final database) | 676 of 126,106 cells (0.5%), final database of run 37 |
-| static IR drop | within 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | no sign-off run yet (run 39 has no final database) | 1.42% VDD, 1.63% VSS at the workload's power (sign-off, run 38, 130.2 mW); in BIST mode 1.39% VDD and 1.60% VSS at 119.0 mW (`make signoff-bist-ir`, run 38); the flow's floorplan check at the measured load and 0.63 V gives 1.79% and 2.09% (record flow-23) |
-| scan chains | 16 placement-ordered chains, lengths within 1% of each other | not traced (run 39 has no final database); the chain check of the CI placement runs in CI | 16 chains of 1,288 and 1,289 flops (0.08%), every SE from `scan_en`, the flow's chain check of run 37; the shift simulation passes on every chain of run 37's final netlist (1,309 shift cycles, `make signoff` of run 38) |
-| memory BIST | the routed netlist, in simulation, runs BIST on all twelve macros through the TAP to a pass | `test=bist` passes on the RTL (sign-off's bench check); the gate-level runs have not run | sign-off's gate-level simulation of the synthesized and the final netlist of run 37, `test=bist` among its 24 runs, passes from all four starts (sign-off, run 38) |
-| coverage | 90% of lines and branches | 99.92% of lines (1,316 of 1,317), 99.33% of branches (590 of 594) | 99.92% of lines (1,310 of 1,311), 99.32% of branches (588 of 592) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 8, 90 and 108, listed in the design review (sign-off's mutants check, which CI runs) | 29 of 30, 17 of 20; survivors 8, 90, 108 and a BIST collar mutation then drawn as 113 |
-| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 120,855 cells after synthesis at 48 entries (run 39) | 121,018 cells after synthesis at 48 entries, 126,106 in run 37's final database; sign-off's size check passes |
+| target | required (specification) | measured (run 40) |
+|---|---|---|
+| core clock | 850 MHz at SS, 0.63 V, 100 C; setup uncertainty 35 ps; 5% OCV | setup +23.0 ps in func, capture and bist modes with extracted parasitics (the write table's retire flag to a write wheel's expiry register); +168.3 ps in shift mode |
+| hold | at FF as well; hold uncertainty 8 ps, and the 5 ps margin that the ECO stage aims at (specification) | +4.9 ps at FF in every mode (scan_in[0] to a read wheel's scan input), +13.9 ps at SS |
+| ring clock, TCK, scan | ring clock 100 MHz and TCK 25 MHz, both asynchronous to core; scan shift at 100 MHz, capture and BIST at 850 MHz | every clock of every mode at its period in sign-off's clocks check (44 of 44 items); crossings check 12 of 12 |
+| AXI4 port budgets | north input and output delay 470 ps | worst setup +35.1 ps at the inputs (s1_axi_rready) and +308.2 ps at the outputs at SS; worst hold +7.5 ps (m0_axi_bid[6]) and +41.6 ps at FF (func, capture and bist modes, sign-off's timing tables) |
+| safety outputs | fault and reset outputs 640 ps | worst setup +276.8 ps (tgt_rst_req[2]), hold +54.1 ps (fault_severed[1]) |
+| ring and TAP ports | ring ports 5 ns, TAP half a TCK period (20 ns) | ring_in and ring_out pins: setup +4,333.6 ps in, +4,821.6 ps out, hold +12.9 ps and +46.5 ps; TAP: setup +19,726.4 ps in, +19,834.9 ps out, hold +10.6 ps and +48.4 ps |
+| hand-off SDC | self-contained, every budget a number | each mode's hand-off SDC gives the project's worst setup at SS within 0.00 ps and hold at FF within 0.06 ps, every port within 0.18 ps (`make handoff-check`) |
+| sustained throughput | every port allocates and retires one read and one write per cycle, sustained | 100 transactions per 100 cycles on every table (`bench_sustained_pct`, sign-off's bench check) |
+| sever after a violation | within eight cycles of the offending beat | 3 to 4 cycles; the bench asserts 8 on every case, with beats held ahead of the offending one (`test=fault_cases`) |
+| utilization | 52%, outline fixed at RTL freeze | 53.2% on the frozen core, final database (floorplan check) |
+| SLVT share | at most 28% of cells | 691 of 124,823 cells (0.6%), final database |
+| static IR drop | within 3% per rail at 1.25 times full-load power, held as 2.4% at the workload's power, and in BIST mode | 1.42% VDD, 1.62% VSS at the workload's power (130.2 mW); in BIST mode 1.39% VDD and 1.60% VSS at 119.0 mW (`make signoff-bist-ir`) |
+| scan chains | 16 placement-ordered chains, lengths within 1% of each other | 16 chains of 1,289 and 1,290 flops (0.08%), every SE from `scan_en` (the flow's chain check); the shift simulation passes on every chain of the final netlist (1,310 shift cycles) |
+| memory BIST | the routed netlist, in simulation, runs BIST on all twelve macros through the TAP to a pass | sign-off's gate-level simulation of the synthesized and the final netlist, `test=bist` among its 24 runs, passes from all four starts |
+| coverage | 90% of lines and branches | 99.92% of lines (1,316 of 1,317), 99.33% of branches (590 of 594) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 8, 90 and 108, listed in the design review |
+| instances | about 52,000 planned, an estimate until synthesis (sizing parameter 48 to 64) | 120,855 cells after synthesis at 48 entries, 124,823 in the final database; sign-off's size check passes |
 
-The left column of results is the RTL of this commit: the bench, coverage and mutants from sign-off's functional checks (commit 9846fb3), which CI runs, and the layout figures by the flow's own timing from run 39 (record flow-24), which has no sign-off run. The right column is the repaired RTL before the mend: the layout figures from run 37 (record flow-22) and the sign-off figures from run 38's sign-off run of run 37's final database (record flow-23), with the port figures from its timing reports.
+Every figure is of run 40's final database and its sign-off run (records flow-24 and flow-25), of the RTL of commit a2018d9, which this commit keeps, laid out by the flow of this commit: timing with extracted parasitics and 5% OCV, the port figures from sign-off's timing tables, IR from sign-off's IR check. The bench, coverage and mutants are sign-off's functional checks, which CI also runs.
 
 ## Using it
 
@@ -81,9 +81,9 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 
 - Mutants 8, 90 and 108 survive the sign-off draw, within the bars. Proofs (`make mutant-proofs`) show that 8 changes no outcome, under the write table's rules taken as assumptions, which are not proved on the port. Mutants 90 and 108 change nothing that the interface defines, by a reading of the RTL that no proof or run backs (design review, mutation survivors).
 - The free lists and the write table's AW order are built as 64 words at every `ENTRIES`, so at 48 entries 864 flops are never written or read (specification, section Size).
-- An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 33 min 19 s and 40,151 MB for 13 nets in run 30 (record flow-17), 31 min 58 s and 40,107 MB for the reconnection ECO's 89 nets in run 32 (record flow-18). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
-- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB, and in run 34, on a machine without swap, at 40,676 MB and 40,179 MB. On the repaired RTL (run 37) the route stage peaked at 41,264 MB, 304 MB over 40,960 MB, and the router has no setting for its batch size.
+- An ECO that adds cells costs one full pass of the detailed router, because the router visits every region in its first pass even when it keeps the wires of the untouched nets: 33 min 19 s and 40,151 MB for 13 nets in run 30 (record flow-17), 31 min 58 s and 40,107 MB for the reconnection ECO's 89 nets in run 32 (record flow-18), 38 min and 40,717 MB for 8 nets in run 40 (record flow-25). The resizer times a database read from disk with no wires, so the ECO stage makes its own edits (specification, section "ECO on the routed database").
+- The detailed router's memory is set by its checkerboard batches, not by its threads: the route stage peaked at 41,488 MB on 12 threads and 40,721 MB on 8 (runs 27 and 28, on jemalloc). The ECO stage's detailed route runs in a session of its own on jemalloc, because its incremental global route crashed there. In run 30 the route stage peaked at 40,664 MB and the ECO route at 40,151 MB, and in run 34, on a machine without swap, at 40,676 MB and 40,179 MB. On the repaired RTL the route stage peaked at 41,264 MB (run 37) and 41,155 MB (run 39), over 40,960 MB, and the router has no setting for its batch size.
 - The bench does not judge `scan_out`: the RTL ties the scan outputs low, and the chains are judged by the scan shift simulation of the routed netlist (`make scan-shift`).
 - Shift mode cuts the hold check from `ring_clk` to the D inputs of the ring crossing's core-side scan flops, which carry no shift data while `scan_en` is 1. That rests on the chain check's rule that every scan flop takes SE from `scan_en` through buffers, not on a gate-level simulation with a slow ring clock.
-- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"), and run 30 has +5.2 ps in every mode by sign-off's timing. On run 37 the stage reached +5.1 ps by its own timing, and sign-off's timing gives +4.9 ps from a BID pin to its B stage 1 flop, under the aim but not negative.
+- Hold at the fast corner: the ECO stage aims at 5 ps on every endpoint (specification, section "ECO on the routed database"). On run 39 it reached +5.1 ps by its own timing, with its eight new nets not yet extracted, and sign-off's timing of run 40 gives +4.9 ps from `scan_in[0]` to a scan input of port 0's read wheel, under the aim but not negative.
 - The LEF abstract obstructs every layer over the core, so the chip reaches each pin only from beyond the block's edge, and must place the block with its x origin on a multiple of 0.192 um. Off that grid every pin of one layer loses its access (`make handoff-access-test`).
