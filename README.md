@@ -49,7 +49,7 @@ Tools the project needs, as installed on the machine: `signoff` (the project's s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,mutants,coverage` on the RTL (`signoff/tmon.toml`) beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains) and, as soon as the placed database exists, `signoff run --early` on it and then the pin access check of the committed abstract (14 min 56 s from a fresh clone of commit bf20276 with an empty HOME) |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,mutants,coverage` on the RTL (`signoff/tmon.toml`) beside the flow to global placement with its checks (constraints, macros, supplies, floorplan, pins and scan chains) and, as soon as the placed database exists, `signoff run --early` on it and then the pin access check of the committed abstract (15 min 33 s from a fresh clone of commit b0e5e70 with an empty HOME) |
 | `make signoff` | from a clean checkout: the design to GDS through the ECO stage, the hand-off views, the whole sign-off run of `signoff/tmon.toml` in all four modes, IR in BIST mode, and the project's own checks (several hours) |
 | `make flow` | synthesis to GDS with the static IR estimate, worst paths, layout pictures, floorplan, utilization and SLVT check and the scan chain check; the GDS comes from the ECO stage on the routed database (`make flow-final`, variant `eco`) |
 | `make handoff` | GDS, LEF abstract, Liberty at both corners, netlist, SPEF, self-contained SDC by mode (written back by the timer from the project's constraints, every budget a number), pin order, scan chain description and TAP instruction list in `build/handoff`; the LEF and both Liberty files are also copied to `handoff/`, which is committed and which sign-off compares with the views just built |
