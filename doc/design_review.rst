@@ -147,7 +147,7 @@ The protocol models (``doc/models.rst``) found three faults in the plan before t
 Repair of the response checks
 -----------------------------
 
-RTL simulation of the delivered design at 48 entries against the requirements, AMBA AXI4 and the interface document showed the faults below, and the flow's own IR check was found to run on the plan's load. The repair changes the plan, so the new plan was reviewed again from the requirements and the plan alone, by working its pipeline cycle by cycle. Five of that review's seven findings were rules that the plan did not state: the channel stops on a stability flag in a cycle without a transfer, the new head's issued flag takes an issue mark of the same cycle, the issued check is dropped only for the responder's beats, the allocation hold starts in the cycle after the capture, and a fault captured in the reconnection cycle restarts the target reset and consumes the pending RECONNECT. The RTL, read against each case, already does all five, and the specification now states them. The other two findings, DR-28 and DR-29, are mended in the RTL after the repair and laid out in run 39.
+RTL simulation of the delivered design at 48 entries against the requirements, AMBA AXI4 and the interface document showed the faults below, and the flow's own IR check was found to run on the plan's load. The repair changes the plan, so the new plan was reviewed again from the requirements and the plan alone, by working its pipeline cycle by cycle. Five of that review's seven findings were rules that the plan did not state: the channel stops on a stability flag in a cycle without a transfer, the new head's issued flag takes an issue mark of the same cycle, the issued check is dropped only for the responder's beats, the allocation hold starts in the cycle after the capture, and a fault captured in the reconnection cycle restarts the target reset and consumes the pending RECONNECT. The RTL, read against each case, already does all five, and the specification now states them. The other two findings, DR-28 and DR-29, are mended in the RTL after the repair, laid out in run 39 and signed off in run 40.
 
 .. list-table::
    :header-rows: 1
